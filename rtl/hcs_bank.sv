@@ -72,7 +72,6 @@ module hcs_bank
 
   // Ingress write register
   logic ingress_valid;
-  logic ingress_clk;
   logic [INDEX_W-1:0] ingress_index;
   logic [SEGMENT_W-1:0] ingress_data;
   logic [SEG_W-1:0] ingress_next;
@@ -88,14 +87,10 @@ module hcs_bank
     end
   end
 
-  hcs_clock_gate u_ingress_gate (
-    .clk    (clk),
-    .enable (wi_valid),
-    .scan_en(scan_en),
-    .gclk   (ingress_clk)
-  );
-
-  always_ff @(posedge ingress_clk) begin
+  // Load every cycle, ungated
+  // Behind a clock gate these 290 registers were clocked about 45 ps late, and the hold
+  // padding on their input pins then cost setup through the parity tree.
+  always_ff @(posedge clk) begin
     ingress_index <= wi_index;
     ingress_data <= wi_data;
     ingress_next <= wi_next;

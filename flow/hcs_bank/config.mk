@@ -73,6 +73,8 @@ export LAYER_PARASITICS_FILE = $(BANK_FLOW)/hcs_bank/rc.tcl
 # a branch of their own after it. The stock repair is replaced by one against the port
 # budgets of the built tree.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Leaves span at most 20 um. A 30 um leaf gave one clock pin 80 ps of slew at TT, against 60.
+export CTS_CLUSTER_DIAMETER = 20
 export PRE_CTS_TCL = $(BANK_FLOW)/hcs_bank/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BANK_FLOW)/hcs_bank/clock.tcl
