@@ -28,6 +28,7 @@
     "rtl/hcs_ingress.sv",
     "rtl/hcs_egress_queue.sv",
     "rtl/hcs_egress_walker.sv",
+    "rtl/hcs_egress_gather.sv",
     "rtl/hcs_egress_staging.sv",
     "rtl/hcs_egress_packer.sv",
     "rtl/hcs_egress.sv",

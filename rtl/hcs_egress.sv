@@ -60,6 +60,9 @@ module hcs_egress
   logic write_valid;
   logic [ENTRY_INDEX_W-1:0] write_entry;
   logic [SEGMENT_W-1:0] write_data;
+  logic return_load;
+  logic [SEGMENT_W-1:0] west_data;
+  logic [SEGMENT_W-1:0] east_data;
   logic [COUNT_W-1:0] write_count;
   logic write_last;
   logic write_err;
@@ -113,7 +116,6 @@ module hcs_egress
     .er_index        (er_index),
     .er_free         (er_free),
     .rd_valid        (rd_valid),
-    .rd_data         (rd_data),
     .rd_next         (rd_next),
     .rd_end          (rd_end),
     .rd_count        (rd_count),
@@ -128,7 +130,7 @@ module hcs_egress
     .reserve_sequence(reserve_sequence),
     .write_valid     (write_valid),
     .write_entry     (write_entry),
-    .write_data      (write_data),
+    .return_load     (return_load),
     .write_count     (write_count),
     .write_last      (write_last),
     .write_err       (write_err),
@@ -145,6 +147,28 @@ module hcs_egress
     .ev_cut          (ev_egress_cut),
     .ev_bad_count    (ev_egress_bad_count)
   );
+
+  // Segment data gather, one register per half of the spine
+  // Each half's banks are gathered beside them, so only one 256-bit bus crosses the middle.
+  hcs_egress_gather #(.BANK_MASK(8'b0011_0011)) u_west_gather (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (return_load),
+    .rd_valid(rd_valid),
+    .rd_data (rd_data),
+    .data    (west_data)
+  );
+
+  hcs_egress_gather #(.BANK_MASK(8'b1100_1100)) u_east_gather (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (return_load),
+    .rd_valid(rd_valid),
+    .rd_data (rd_data),
+    .data    (east_data)
+  );
+
+  assign write_data = west_data | east_data;
 
   // Staging buffer
   hcs_egress_staging u_staging (

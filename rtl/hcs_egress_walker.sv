@@ -19,7 +19,6 @@ module hcs_egress_walker
   output logic [INDEX_W-1:0]            er_index,
   output logic                          er_free,
   input  logic [BANKS-1:0]              rd_valid,
-  input  logic [BANKS*SEGMENT_W-1:0]    rd_data,
   input  logic [BANKS*SEG_W-1:0]        rd_next,
   input  logic [BANKS-1:0]              rd_end,
   input  logic [BANKS*COUNT_W-1:0]      rd_count,
@@ -37,7 +36,7 @@ module hcs_egress_walker
   output logic [$clog2(STAGING_ENTRIES):0] reserve_sequence,
   output logic                          write_valid,
   output logic [$clog2(STAGING_ENTRIES)-1:0] write_entry,
-  output logic [SEGMENT_W-1:0]          write_data,
+  output logic                          return_load,
   output logic [COUNT_W-1:0]            write_count,
   output logic                          write_last,
   output logic                          write_err,
@@ -97,7 +96,6 @@ module hcs_egress_walker
   logic [CONTEXT_W-1:0] flight_context [FLIGHT_STAGES];
   logic return_valid;
   logic [CONTEXT_W-1:0] return_context;
-  logic [SEGMENT_W-1:0] return_data;
   logic [SEG_W-1:0] return_next;
   logic return_end;
   logic [COUNT_W-1:0] return_count;
@@ -135,7 +133,6 @@ module hcs_egress_walker
   logic tail_ends;
 
   // Gather the returning read
-  logic [SEGMENT_W-1:0] gather_data;
   logic [SEG_W-1:0] gather_next;
   logic gather_end;
   logic [COUNT_W-1:0] gather_count;
@@ -143,14 +140,12 @@ module hcs_egress_walker
   logic gather_dfree;
 
   always_comb begin
-    gather_data = '0;
     gather_next = '0;
     gather_end = 1'b0;
     gather_count = '0;
     gather_perr = 1'b0;
     gather_dfree = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
-      gather_data = gather_data | (rd_data[b*SEGMENT_W +: SEGMENT_W] & {SEGMENT_W{rd_valid[b]}});
       gather_next = gather_next | (rd_next[b*SEG_W +: SEG_W] & {SEG_W{rd_valid[b]}});
       gather_end = gather_end | (rd_end[b] & rd_valid[b]);
       gather_count = gather_count | (rd_count[b*COUNT_W +: COUNT_W] & {COUNT_W{rd_valid[b]}});
@@ -183,19 +178,8 @@ module hcs_egress_walker
     return_dfree <= gather_dfree;
   end
 
-  // Return register data
-  logic return_clk;
-
-  hcs_clock_gate u_return_gate (
-    .clk    (clk),
-    .enable (flight_valid[FLIGHT_STAGES-1]),
-    .scan_en(scan_en),
-    .gclk   (return_clk)
-  );
-
-  always_ff @(posedge return_clk) begin
-    return_data <= gather_data;
-  end
+  // Load the segment data gather
+  assign return_load = flight_valid[FLIGHT_STAGES-1];
 
   // Find which chains may take the last free entry
   // The flags are registered from the next context states, which keeps the age matrix off the issue choice.
@@ -366,7 +350,6 @@ module hcs_egress_walker
   // Write the returning segment to staging
   assign write_valid = return_valid && return_send;
   assign write_entry = context_entry[return_context];
-  assign write_data = return_data;
   assign write_count = bad_count ? COUNT_W'(SEGMENT_BYTES) : return_count;
   assign write_last = chain_ends;
   assign write_err = chain_perr || chain_bad || return_dfree || cut;
