@@ -4,6 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 OPENROAD_EXE ?= openroad
 
+# Every level from a clean checkout to GDS and the hand-off views
+.DEFAULT_GOAL := all
+
 # Bank partition
 BANK_CONFIG := $(CURDIR)/flow/hcs_bank/config.mk
 BANK_WORK := $(CURDIR)/build/hcs_bank
@@ -60,8 +63,8 @@ BANK_VIEWS := $(BANK_WORK)/views
 
 bank-views:
 	for corner in slow fast typ; do \
-	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hcs_bank/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner BANK_VIEWS=$(BANK_VIEWS) || exit 1; \
+	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEWS_OUT=$(BANK_VIEWS) || exit 1; \
 	done
 
 # Picture of the routed bank
@@ -119,3 +122,36 @@ top-early-synth:
 
 ci:
 	scripts/ci.sh
+
+# Whole build and sign-off
+# Each level runs stage by stage, the bank first, since the top is built with its views.
+.PHONY: all handoff signoff top-signoff
+
+all:
+	$(MAKE) --no-print-directory bank-place bank-cts bank-grt bank-route bank-final bank-gds bank-views
+	$(MAKE) --no-print-directory top-place top-cts top-grt top-route top-final top-gds
+	$(MAKE) --no-print-directory handoff
+
+# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels
+HANDOFF := $(CURDIR)/build/handoff
+
+handoff:
+	for corner in slow fast typ; do \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEWS_OUT=$(HANDOFF)/hcs_top || exit 1; \
+	done
+	mkdir -p $(HANDOFF)/hcs_bank
+	cp $(BANK_VIEWS)/hcs_bank.lef $(BANK_VIEWS)/hcs_bank_*.lib $(HANDOFF)/hcs_bank/
+	for ext in gds v spef sdc; do \
+	  cp $(BANK_RESULTS)/6_final.$$ext $(HANDOFF)/hcs_bank/hcs_bank.$$ext || exit 1; \
+	  cp $(TOP_RESULTS)/6_final.$$ext $(HANDOFF)/hcs_top/hcs_top.$$ext || exit 1; \
+	done
+	ls -l $(HANDOFF)/hcs_bank $(HANDOFF)/hcs_top
+
+top-signoff:
+	taskset -c $(TOP_CPUS) signoff run signoff/hcs_top.toml --out build/signoff_top
+
+# The sign-off command at both levels, then the project's own checks
+signoff: all
+	$(MAKE) --no-print-directory bank-signoff
+	$(MAKE) --no-print-directory top-signoff

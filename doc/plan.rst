@@ -88,7 +88,8 @@ Top level
        prefetched segment.
    * - Egress walker
      - Transmit queue of 8, 6 chain contexts, one segment read per cycle with its free flag, and a return register
-       over the eight ``rd_`` buses.
+       for the chain fields of the eight ``rd_`` buses. The segment data is gathered by two registers, one beside
+       each half of the spine's banks, so only one 256-bit bus crosses the middle.
    * - Staging and packer
      - 40 segment entries reserved at issue, one kept for the chain being sent. A 64-byte accumulator appends each
        segment's counted bytes and sends 32-byte beats under egress credits.

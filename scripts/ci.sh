@@ -39,7 +39,7 @@ step check_floorplan_bad make --no-print-directory check-floorplan-bad
 step early_bank make --no-print-directory bank-early
 
 # Top synthesized against the placed bank's views, and its early sign-off on the netlist
-step top_synth make --no-print-directory top-synth
+step top_synth make --no-print-directory top-synth BANK_ABSTRACT_SOURCE=3_place
 step early_top make --no-print-directory top-early-synth
 
 wait "$function_group"

@@ -14,8 +14,8 @@ model = ["model/fakeregfile_128x64.sv"]
 # Bank partition, hardened: abstract and one Liberty view per corner from the bank's own database
 [[macro]]
 name = "hcs_bank"
-lef = "build/hcs_top/views/hcs_bank.lef"
-lib = { slow = "build/hcs_top/views/hcs_bank_slow.lib", typical = "build/hcs_top/views/hcs_bank_typ.lib", fast = "build/hcs_top/views/hcs_bank_fast.lib" }
+lef = "build/hcs_bank/views/hcs_bank.lef"
+lib = { slow = "build/hcs_bank/views/hcs_bank_slow.lib", typical = "build/hcs_bank/views/hcs_bank_typ.lib", fast = "build/hcs_bank/views/hcs_bank_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -1,1 +1,47 @@
 # Top clock tree
+
+# Time the built tree against the port budgets
+# Port budgets count from the mean clock arrival, which exists only once the tree is built,
+# so the constraints are read again here and the stock repair after the tree is skipped.
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+estimate_parasitics -placement
+report_clock_skew -setup -corner slow
+report_clock_skew -hold -corner fast
+
+# Report the banks' clock pins against the top's registers
+# A bank's registers are clocked its insertion delay after its clock pin, which the tree
+# builder reads from the bank's view and balances against the top's own registers.
+set register_total 0.0
+set register_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set pin [get_pins [$inst getName]/clk]
+    puts [format "  %s clock pin arrival %.1f ps" [$inst getName] [get_property $pin arrival_max_rise]]
+  } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+    set pin [get_pins [$inst getName]/CLK]
+    set register_total [expr {$register_total + [get_property $pin arrival_max_rise]}]
+    incr register_count
+  }
+}
+puts [format "Mean top register clock arrival %.1f ps over %d registers" \
+  [expr {$register_total / $register_count}] $register_count]
+
+# Free the hold delay cells
+# The platform bars every *xp* cell, the HB delay cells too, and the banks' ports and the
+# scan chains need padding at thousands of endpoints.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+
+# Repair and legalize
+repair_timing_helper -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+
+# Report the repaired tree
+estimate_parasitics -placement
+foreach {corner check} {slow max fast min} {
+  puts [format "cts %-4s %-5s worst slack %8.1f ps   total negative slack %10.1f ps" $corner \
+    [expr {$check eq "max" ? "setup" : "hold"}] [sta::worst_slack -corner $corner -$check] \
+    [sta::total_negative_slack -corner $corner -$check]]
+}

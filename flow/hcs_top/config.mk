@@ -22,7 +22,7 @@ export BANK_SDC = $(SDC_FILE)
 
 # Bank partition as a hard macro
 # Synthesis blackboxes hcs_bank because its Liberty view is among ADDITIONAL_LIBS.
-export BANK_VIEWS ?= $(TOP_ROOT)/build/hcs_top/views
+export BANK_VIEWS ?= $(TOP_ROOT)/build/hcs_bank/views
 export BANK_SYNTH_STAT ?= $(TOP_ROOT)/build/hcs_bank/reports/asap7/hcs_bank/base/synth_stat.txt
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/hcs_bank.lef
 export ADDITIONAL_LIBS = $(BANK_VIEWS)/hcs_bank_slow.lib
@@ -35,6 +35,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/hcs_bank_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/hcs_bank_fast.lib
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_VIEWS)/hcs_bank_typ.lib
 
 # Synthesis
 # The stock adder map (FAx1, HAxp5) sets the clock on ASAP7, so adders are left to ABC.
@@ -94,7 +95,15 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/common/place_checks.tcl
 # buffers are legalized up to 108 um away, at the spine's edge.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
 
+# Wire parasitics
+# The bank's values serve here too: clock wires on M5, and a resistance for M8 and M9.
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/hcs_bank/rc.tcl
+
 # Clock tree
+# The banks are sinks whose insertion delay the tree builder reads from their views, so
+# their clock pins are reached that much ahead of the top's registers.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_DIAMETER = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/hcs_top/clock.tcl
 export HOLD_SLACK_MARGIN = 15

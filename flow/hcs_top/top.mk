@@ -5,7 +5,6 @@ TOP_WORK := $(CURDIR)/build/hcs_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/hcs_top/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/hcs_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/hcs_top/base
-TOP_VIEWS := $(TOP_WORK)/views
 TOP_CPUS ?= 8-13
 TOP_THREADS ?= 6
 
@@ -13,27 +12,36 @@ TOP_THREADS ?= 6
 # DFFHQx4 has no scan twin, and the flow swaps flops for SDFH itself.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
-  DONT_USE_CELLS='$(TOP_DONT_USE)' BANK_VIEWS=$(TOP_VIEWS)
-
 # Bank views
-# The abstract and Liberty views come from the bank's database, one corner per session.
-# Until the bank is routed they are taken from its placement.
-BANK_ABSTRACT_SOURCE ?= 3_place
+# The full flow takes the abstract and Liberty views of the routed bank, one corner per session
+# (bank-views). CI has only a placed bank, so it sets BANK_ABSTRACT_SOURCE = 3_place and the
+# views are written from that placement instead, to the same folder.
+BANK_ABSTRACT_SOURCE ?= 6_final
+TOP_VIEWS := $(BANK_VIEWS)
+ifeq ($(BANK_ABSTRACT_SOURCE),6_final)
+
+$(TOP_VIEWS)/hcs_bank_slow.lib $(TOP_VIEWS)/hcs_bank_fast.lib $(TOP_VIEWS)/hcs_bank_typ.lib &: \
+  $(BANK_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory bank-views
+else
 BANK_VIEW_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(TOP_VIEWS)/work NUM_CORES=$(TOP_THREADS) \
+  DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(TOP_WORK)/views_work NUM_CORES=$(TOP_THREADS) \
   BANK_ODB=$(BANK_RESULTS)/$(BANK_ABSTRACT_SOURCE).odb BANK_VIEWS=$(TOP_VIEWS) \
   RUN_SCRIPT=$(CURDIR)/flow/hcs_top/abstract.tcl \
   TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
-.PHONY: top-views top-synth top-floorplan top-place top-timing top-congestion top-early top-image check-top-floorplan \
-  clean-top
-
-top-views: $(TOP_VIEWS)/hcs_bank_slow.lib $(TOP_VIEWS)/hcs_bank_fast.lib $(TOP_VIEWS)/hcs_bank_typ.lib
-
 $(TOP_VIEWS)/hcs_bank_%.lib: $(BANK_RESULTS)/$(BANK_ABSTRACT_SOURCE).odb
 	$(BANK_VIEW_ORFS) run CORNERS=$* RUN_LOG_NAME_STEM=abstract_$*
+endif
+
+TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)' BANK_VIEWS=$(TOP_VIEWS)
+
+.PHONY: top-views top-synth top-floorplan top-place top-timing top-congestion top-early top-image check-top-floorplan \
+  top-cts top-grt top-route top-final top-gds clean-top
+
+top-views: $(TOP_VIEWS)/hcs_bank_slow.lib $(TOP_VIEWS)/hcs_bank_fast.lib $(TOP_VIEWS)/hcs_bank_typ.lib
 
 top-synth: top-views
 	$(TOP_ORFS) synth
@@ -55,6 +63,22 @@ top-timing:
 top-congestion:
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hcs_top/congestion.tcl \
 	  RUN_LOG_NAME_STEM=3_place_congestion OPENROAD_CMD='openroad -gui -exit -no_init -threads $(TOP_THREADS)'
+
+# Each stage below restarts from the database that the previous one saved.
+top-cts:
+	$(TOP_ORFS) do-cts
+
+top-grt:
+	$(TOP_ORFS) do-grt
+
+top-route:
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final:
+	$(TOP_ORFS) do-finish
+
+top-gds:
+	$(TOP_ORFS) do-gds
 
 top-early:
 	signoff run signoff/hcs_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/hcs_top_early

@@ -1,6 +1,6 @@
-# Bank abstract and timing views
+# Abstract and timing views
 
-# Load the routed bank with one corner
+# Load the routed block with one corner
 # With several corners in one session every view would take the slow clock-to-output,
 # which hides hold at the top, so each corner is written in a session of its own.
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -12,7 +12,7 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
-puts "Bank views from 6_final.odb and 6_final.spef at corner $view_corner"
+puts "$::env(DESIGN_NAME) views from 6_final.odb and 6_final.spef at corner $view_corner"
 
 # Read the constraints of the built tree, with the clock port undriven
 set ::timing_view 1
@@ -23,9 +23,9 @@ source $::env(BANK_SDC)
 # The model leaves out the clock's source latency, so its arcs carry the tree's insertion
 # delay, against which the top balances its own tree.
 set_clock_latency -source 0 [all_clocks]
-set views $::env(BANK_VIEWS)
+set views $::env(VIEWS_OUT)
 file mkdir $views
-write_timing_model -scene $view_corner -library_name hcs_bank_$view_corner \
-  $views/hcs_bank_$view_corner.lib
-write_abstract_lef -bloat_occupied_layers $views/hcs_bank.lef
-puts "Wrote $views/hcs_bank_$view_corner.lib and $views/hcs_bank.lef"
+set name $::env(DESIGN_NAME)
+write_timing_model -scene $view_corner -library_name ${name}_$view_corner $views/${name}_$view_corner.lib
+write_abstract_lef -bloat_occupied_layers $views/$name.lef
+puts "Wrote $views/${name}_$view_corner.lib and $views/$name.lef"
