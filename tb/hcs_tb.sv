@@ -38,6 +38,10 @@ module hcs_tb;
   localparam int EGRESS_RACE_DELAY = 7;
   localparam longint CYCLE_LIMIT = 60000;
 
+  // Workload measurement
+  localparam int WARM_UP_CYCLES = 18000;
+  localparam int WINDOW_CYCLES = 4000;
+
   // Clocks and resets
   logic clk = 0;
   logic pclk = 0;
@@ -370,6 +374,8 @@ module hcs_tb;
   longint window_core = 0;
   longint window_ingress = 0;
   longint window_egress = 0;
+  longint ingress_total = 0;
+  longint egress_total = 0;
 
   // Random numbers
   function automatic logic [31:0] random32();
@@ -618,6 +624,7 @@ module hcs_tb;
     model.ingress_beat(beat.thread, beat.first, beat.last, beat.data, beat.valid, cycle);
     if (model.last_error != "") error(model.last_error);
     if (window_on) window_ingress++;
+    ingress_total++;
     if (beat.last && traffic != TRAFFIC_NONE && beat.thread < refuse_thread) begin
       if (model.thread_state[beat.thread] == THREAD_READY) begin
         transmit_thread.push_back(beat.thread);
@@ -680,6 +687,7 @@ module hcs_tb;
     end
     if (deparser_count > deparser_peak) deparser_peak = deparser_count;
     if (window_on) window_egress++;
+    egress_total++;
     if (thread == record_thread) beat_edges.push_back(cycle);
     if (!packet_open) begin
       packet_open = 1;
@@ -1364,8 +1372,18 @@ module hcs_tb;
     refuse_thread = count;
   endfunction
 
-  // Sustained traffic on all three streams, with the throughput figures
+  // Segments that ingress has written and egress has not yet sent
+  function automatic longint stored_backlog();
+    return ingress_total - egress_total;
+  endfunction
+
+  // Sustained traffic on all three streams, with the throughput figures.
+  // Egress can never make up a missed cycle while ingress runs at full rate, so each miss adds a segment to the
+  // stored backlog for good, and the misses die away as the backlog grows. The window opens once that growth has
+  // fallen below half a segment per window on average. Over nine seeds it was 3.9 segments per 4000 cycles after
+  // 2000 cycles of traffic, 0.8 from 6000 to 16000 cycles, and below 0.5 from 18000 cycles on.
   task automatic test_workload();
+    longint backlog_open;
     build_pool(2);
     phase("traffic on ingress, egress and all core ports");
     start_threads(128);
@@ -1373,15 +1391,28 @@ module hcs_tb;
     drain_mode = DRAIN_PROMPT;
     traffic_core = 1;
     traffic_ingress = 1;
-    wait_cycles(1500);
-    phase("measure over 4000 cycles");
+
+    // Warm up until the backlog settles
+    phase($sformatf("warm up for %0d cycles", WARM_UP_CYCLES));
+    for (int elapsed = 2000; elapsed <= WARM_UP_CYCLES; elapsed += 2000) begin
+      wait_cycles(2000);
+      $display("[%0d] %s: %0d segments stored for egress after %0d cycles of traffic", cycle, test_name,
+               stored_backlog(), elapsed);
+    end
+
+    // Measure the steady state
+    phase($sformatf("measure over %0d cycles", WINDOW_CYCLES));
     window_cycles = 0;
     window_core = 0;
     window_ingress = 0;
     window_egress = 0;
+    backlog_open = stored_backlog();
     window_on = 1;
-    wait_cycles(4000);
+    wait_cycles(WINDOW_CYCLES);
     window_on = 0;
+    $display("[%0d] %s: %0d core accesses, %0d ingress and %0d egress segments in %0d cycles, backlog %0d to %0d",
+             cycle, test_name, window_core, window_ingress, window_egress, window_cycles, backlog_open,
+             stored_backlog());
     $display("FIGURE core_acc_per_cycle %.3f", real'(window_core) / real'(window_cycles));
     $display("FIGURE ingress_seg_per_cycle %.3f", real'(window_ingress) / real'(window_cycles));
     $display("FIGURE egress_seg_per_cycle %.3f", real'(window_egress) / real'(window_cycles));
@@ -2607,6 +2638,17 @@ module hcs_tb;
     $fclose(file);
     if (count == 0) error("tests/cases/index names no case");
   endtask
+
+  // Keep the design's assertions off until the power-on core reset has run. Random and all-ones starts leave the
+  // reset synchronizers and stretchers at any value, so a disable iff on the top's reset is not trusted before then.
+  // eg_reset falls two edges after the top's reset and one after the banks' reset.
+  initial begin
+    $assertoff;
+    @(posedge rst_n);
+    do @(negedge clk); while (eg_reset !== 1'b0);
+    $asserton;
+    phase("design assertions on");
+  end
 
   // Reset both domains, run the test named by +test, and give the verdict
   initial begin
