@@ -37,7 +37,20 @@ module hcs_allocator
   logic [BANKS-1:0][ALLOC_QUEUE_DEPTH-1:0] occupied;
   logic [BANKS-1:0] nonempty;
   logic [BANKS-1:0][INDEX_W-1:0] head_index;
-  logic [BANKS-1:0] pop;
+  logic [BANKS-1:0] pop_idle;
+  logic [BANKS-1:0] pop_taken;
+  logic core_take;
+
+  // Thermometer occupancy after a push and a pop
+  function automatic logic [ALLOC_QUEUE_DEPTH-1:0] next_occupied(input logic [ALLOC_QUEUE_DEPTH-1:0] current, input logic push, input logic pull);
+    next_occupied = current;
+    if (push && !pull) begin
+      next_occupied = {current[ALLOC_QUEUE_DEPTH-2:0], 1'b1};
+    end
+    if (pull && !push) begin
+      next_occupied = {1'b0, current[ALLOC_QUEUE_DEPTH-1:1]};
+    end
+  endfunction
 
   for (genvar b = 0; b < BANKS; b++) begin : g_queue
     assign nonempty[b] = occupied[b][0];
@@ -61,6 +74,19 @@ module hcs_allocator
       assign slot[b][s] = slot_index;
     end
 
+    // Step the pointers and occupancy for both outcomes of the core take
+    // The take comes from the port heads across the top and arrives last, so it only
+    // selects between two finished next states.
+    logic [SLOT_W-1:0] read_pointer_idle;
+    logic [SLOT_W-1:0] read_pointer_taken;
+    logic [ALLOC_QUEUE_DEPTH-1:0] occupied_idle;
+    logic [ALLOC_QUEUE_DEPTH-1:0] occupied_taken;
+
+    assign read_pointer_idle = read_pointer[b] + SLOT_W'(pop_idle[b]);
+    assign read_pointer_taken = read_pointer[b] + SLOT_W'(pop_taken[b]);
+    assign occupied_idle = next_occupied(occupied[b], al_valid[b], pop_idle[b]);
+    assign occupied_taken = next_occupied(occupied[b], al_valid[b], pop_taken[b]);
+
     always_ff @(posedge clk) begin
       if (rst) begin
         write_pointer[b] <= '0;
@@ -68,13 +94,8 @@ module hcs_allocator
         occupied[b] <= '0;
       end else begin
         write_pointer[b] <= write_pointer[b] + SLOT_W'(al_valid[b]);
-        read_pointer[b] <= read_pointer[b] + SLOT_W'(pop[b]);
-        if (al_valid[b] && !pop[b]) begin
-          occupied[b] <= {occupied[b][ALLOC_QUEUE_DEPTH-2:0], 1'b1};
-        end
-        if (pop[b] && !al_valid[b]) begin
-          occupied[b] <= {1'b0, occupied[b][ALLOC_QUEUE_DEPTH-1:1]};
-        end
+        read_pointer[b] <= core_take ? read_pointer_taken : read_pointer_idle;
+        occupied[b] <= core_take ? occupied_taken : occupied_idle;
       end
     end
   end
@@ -90,7 +111,7 @@ module hcs_allocator
   logic ingress_need;
   logic core_need;
   logic core_offer_valid;
-  logic core_take;
+  logic [BANKS-1:0] core_select;
 
   hcs_core_arbiter #(.WIDTH(BANKS)) u_ingress_pick (
     .request(nonempty),
@@ -134,8 +155,10 @@ module hcs_allocator
   assign ingress_need = !seg_offer_valid || seg_offer_take;
   assign core_need = !core_offer_valid || core_take;
   assign ingress_pop = ingress_need ? ingress_pick : '0;
-  assign core_pop = !core_need ? '0 : ingress_need ? core_pick_other : core_pick_any;
-  assign pop = ingress_pop | core_pop;
+  assign core_select = ingress_need ? core_pick_other : core_pick_any;
+  assign core_pop = core_need ? core_select : '0;
+  assign pop_idle = ingress_pop | (core_offer_valid ? '0 : core_select);
+  assign pop_taken = ingress_pop | core_select;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -147,9 +170,9 @@ module hcs_allocator
         ingress_last <= ingress_pop;
       end
       if (|core_pop) begin
-        core_last <= core_pop;
+        core_last <= core_select;
       end
-      al_credit <= pop;
+      al_credit <= core_take ? pop_taken : pop_idle;
     end
   end
 
@@ -197,7 +220,7 @@ module hcs_allocator
   hcs_clock_gate u_core_offer_gate (.clk(clk), .enable(core_need), .scan_en(scan_en), .gclk(core_offer_clk));
 
   always_ff @(posedge core_offer_clk) begin
-    core_offer <= segment_of(core_pop, head_index);
+    core_offer <= segment_of(core_select, head_index);
   end
 
   // The pool counts as empty only when no queue, push or bank bitmap held a free index in

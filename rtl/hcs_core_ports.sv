@@ -62,7 +62,7 @@ module hcs_core_ports
   logic [PORTS-1:0] allocate_grant;
   logic [PORTS-1:0] transmit_grant;
   logic [PORTS-1:0] error_push;
-  logic [PORTS-1:0] handler_holds;
+  logic [PORTS-1:0] transmit_held;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_front
     logic [BANKS-1:0] front_rq_valid;
@@ -111,7 +111,7 @@ module hcs_core_ports
 
   // A port with a transmit in the handler pushes no other side response until that
   // transmit is answered, so each side queue takes at most one push a cycle.
-  assign side_open = side_room & ~handler_holds;
+  assign side_open = side_room & ~transmit_held;
 
   // Allocate arbitration
   logic [PORTS-1:0] allocate_last;
@@ -137,6 +137,10 @@ module hcs_core_ports
   assign allocate_any = core_serve && (|allocate_request);
 
   // Transmit arbitration
+  logic handler_done;
+  logic [PORTS-1:0] handler_done_port;
+  logic [TAG_W-1:0] handler_done_tag;
+  logic handler_refused;
   logic [PORTS-1:0] transmit_last;
   logic [PORTS-1:0] transmit_pick;
   logic handler_room;
@@ -164,6 +168,22 @@ module hcs_core_ports
       if (|transmit_grant) begin
         transmit_last <= transmit_grant;
       end
+    end
+  end
+
+  // Track transmits in the handler per port
+  // Each port keeps its own flag, set by its grant and cleared by its answer, rather than
+  // decoding the handler's entries, so that no wire from the handler feeds the allocate and
+  // transmit requests.
+  logic [PORTS-1:0] transmit_answered;
+
+  assign transmit_answered = handler_done ? handler_done_port : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      transmit_held <= '0;
+    end else begin
+      transmit_held <= (transmit_held & ~transmit_answered) | transmit_grant;
     end
   end
 
@@ -206,11 +226,6 @@ module hcs_core_ports
   );
 
   // Transmit handler
-  logic handler_done;
-  logic [PORTS-1:0] handler_done_port;
-  logic [TAG_W-1:0] handler_done_tag;
-  logic handler_refused;
-
   hcs_transmit_handler u_transmit_handler (
     .clk                (clk),
     .rst                (rst),
@@ -223,7 +238,6 @@ module hcs_core_ports
     .push_discard       (transmit_control[8]),
     .push_thread        (transmit_control[THREAD_W-1:0]),
     .room               (handler_room),
-    .holds              (handler_holds),
     .tt_thread          (tt_thread),
     .tt_ready           (tt_ready),
     .tt_send            (tt_send),

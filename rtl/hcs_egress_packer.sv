@@ -185,6 +185,17 @@ module hcs_egress_packer
     assign accumulator[i*8 +: 8] = held;
   end
 
+  // Count credits for both outcomes of the beat
+  // The beat depends on the byte count's sum, so it only selects between counts and
+  // zero checks that the credit registers already decided.
+  logic [CREDIT_W-1:0] credits_kept;
+  logic [CREDIT_W-1:0] credits_spent;
+  logic credit_spent;
+
+  assign credits_kept = credits + CREDIT_W'(credit_return);
+  assign credits_spent = credits_kept - CREDIT_W'(1);
+  assign credit_spent = advance && beat;
+
   // Packer state and credits
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -206,9 +217,12 @@ module hcs_egress_packer
       if (cfg_egress_credits_write) begin
         credits <= CREDIT_W'(cfg_egress_credits);
         credit_available <= cfg_egress_credits != '0;
+      end else if (credit_spent) begin
+        credits <= credits_spent;
+        credit_available <= credits_spent != '0;
       end else begin
-        credits <= credits + CREDIT_W'(credit_return) - CREDIT_W'(advance && beat);
-        credit_available <= credits + CREDIT_W'(credit_return) - CREDIT_W'(advance && beat) != '0;
+        credits <= credits_kept;
+        credit_available <= credits_kept != '0;
       end
     end
   end

@@ -89,62 +89,76 @@ module hcs_port_front
   assign incoming.tag = req_tag;
 
   // Count each bank's credits one cycle behind the dispatch
-  // The counter takes the registered rq_valid, not the dispatch decision, which keeps the
-  // count's adder off the path from the core's pins. The dispatch still in rq_valid is taken
-  // off when the credit is checked.
+  // The counter takes rq_valid, not the dispatch decision, which keeps the count's adder off
+  // the path from the core's pins. The dispatch still in rq_valid is taken off when the credit
+  // is checked.
   for (genvar b = 0; b < BANKS; b++) begin : g_credit_ok
     assign credit_ok[b] = credit[b] > CREDIT_W'(rq_valid[b]);
   end
 
-  // Classify the incoming request and the queue head
-  logic incoming_direct;
-  logic [BANK_W-1:0] incoming_bank;
+  // Classify the queue head
   logic head_bad_link;
   logic head_for_bank;
   logic head_reserved;
   logic [BANK_W-1:0] head_bank;
 
-  assign incoming_direct = for_bank(req_op, bad_link(req_op, req_be[1], req_data[META_COUNT_LSB +: COUNT_W]));
-  assign incoming_bank = req_seg[SEG_W-1 -: BANK_W];
   assign head_bad_link = head_valid && bad_link(head.op, head.be[1], head.data[META_COUNT_LSB +: COUNT_W]);
   assign head_for_bank = for_bank(head.op, head_bad_link);
   assign head_reserved = head_valid && head.op > OP_TRANSMIT;
   assign head_bank = head.seg[SEG_W-1 -: BANK_W];
 
-  // Accept and dispatch
-  // Each bank's bypass is opened by registers alone, so the incoming request only selects one.
+  // Bypass decided behind the input register
+  // A request accepted into an empty head goes straight to its bank when the bank had a
+  // credit in the accepting cycle. The decision is taken from registered flags in the next
+  // cycle, so the core's pins reach only flops and no decode sits ahead of rq_valid.
   logic accept;
-  logic bypass;
-  logic [BANKS-1:0] bypass_open;
+  logic bypass_try;
+  logic bypass_direct;
+  logic [BANKS-1:0] bypass_select;
   logic [BANKS-1:0] bypass_bank;
+  logic bypass;
+  logic head_held;
+
+  assign accept = req_valid && req_ready;
+  assign bypass_bank = bypass_direct ? bypass_select : '0;
+  assign bypass = |bypass_bank;
+  assign head_valid = head_held || (bypass_try && !bypass);
+
+  always_ff @(posedge clk) begin
+    bypass_direct <= for_bank(req_op, bad_link(req_op, req_be[1], req_data[META_COUNT_LSB +: COUNT_W]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bypass_select <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        bypass_select[b] <= accept && !head_valid && req_seg[SEG_W-1 -: BANK_W] == BANK_W'(b) && credit_ok[b];
+      end
+    end
+  end
+
+  // Queue head dispatch and pops
   logic [BANKS-1:0] head_dispatch_bank;
   logic head_dispatch;
   logic pop;
-  logic push;
 
-  assign accept = req_valid && req_ready;
-
-  for (genvar b = 0; b < BANKS; b++) begin : g_bypass
-    assign bypass_open[b] = req_ready && !head_valid && credit_ok[b];
-    assign bypass_bank[b] = req_valid && incoming_direct && incoming_bank == BANK_W'(b) && bypass_open[b];
+  for (genvar b = 0; b < BANKS; b++) begin : g_dispatch
     assign head_dispatch_bank[b] = head_valid && head_for_bank && head_bank == BANK_W'(b) && credit_ok[b];
   end
 
-  assign bypass = |bypass_bank;
   assign head_dispatch = |head_dispatch_bank;
   assign error_push = (head_reserved || head_bad_link) && side_open;
   assign pop = head_dispatch || error_push || allocate_grant || transmit_grant;
-  assign push = accept && !bypass;
 
   // Skid queue occupancy after the pop
   // The head also loads a request that bypasses it, which keeps the bypass out of the clock
-  // gate's enable. Such a head is never marked valid.
+  // gate's enable. Such a head is never counted as valid.
   logic shift;
   logic remain_one;
   logic remain_none;
   logic head_load;
   logic second_load;
-  logic head_valid_next;
   logic second_valid_next;
 
   assign shift = pop && second_valid;
@@ -152,16 +166,17 @@ module hcs_port_front
   assign remain_none = !head_valid || (pop && !second_valid);
   assign head_load = shift || (accept && remain_none);
   assign second_load = accept && remain_one;
-  assign head_valid_next = !remain_none || push;
   assign second_valid_next = (second_valid && !pop) || second_load;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid <= 1'b0;
+      head_held <= 1'b0;
+      bypass_try <= 1'b0;
       second_valid <= 1'b0;
       req_ready <= 1'b0;
     end else begin
-      head_valid <= head_valid_next;
+      head_held <= !remain_none || (accept && head_valid);
+      bypass_try <= accept && !head_valid;
       second_valid <= second_valid_next;
       req_ready <= ports_enable && !second_valid_next;
     end
@@ -187,11 +202,10 @@ module hcs_port_front
   bank_request_t out;
   logic out_load;
   logic out_clk;
-  logic [BANKS-1:0] dispatch_onehot;
+  logic [BANKS-1:0] queued_valid;
 
   assign out_source = head_valid ? head : incoming;
   assign out_load = accept || head_valid;
-  assign dispatch_onehot = bypass_bank | head_dispatch_bank;
 
   hcs_clock_gate u_out_gate (.clk(clk), .enable(out_load), .scan_en(scan_en), .gclk(out_clk));
 
@@ -206,11 +220,13 @@ module hcs_port_front
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rq_valid <= '0;
+      queued_valid <= '0;
     end else begin
-      rq_valid <= dispatch_onehot;
+      queued_valid <= head_dispatch_bank;
     end
   end
+
+  assign rq_valid = queued_valid | bypass_bank;
 
   assign rq_op = out.op;
   assign rq_index = out.index;
@@ -231,8 +247,9 @@ module hcs_port_front
   end
 
   // Head for allocate and transmit
-  assign head_allocate = head_valid && head.op == OP_ALLOCATE;
-  assign head_transmit = head_valid && head.op == OP_TRANSMIT;
+  // Neither op ever bypasses, so the head's registers alone qualify it.
+  assign head_allocate = (head_held || bypass_try) && head.op == OP_ALLOCATE;
+  assign head_transmit = (head_held || bypass_try) && head.op == OP_TRANSMIT;
   assign head_seg = head.seg;
   assign head_control = head.data[9:0];
   assign head_tag = head.tag;

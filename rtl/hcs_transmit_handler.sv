@@ -15,7 +15,6 @@ module hcs_transmit_handler
   input  logic                 push_discard,
   input  logic [THREAD_W-1:0]  push_thread,
   output logic                 room,
-  output logic [PORTS-1:0]     holds,
 
   // Thread table
   output logic [THREAD_W-1:0]  tt_thread,
@@ -117,8 +116,5 @@ module hcs_transmit_handler
   always_ff @(posedge second_clk) begin
     second <= incoming;
   end
-
-  // Ports with a transmit in the handler
-  assign holds = (head_valid ? head.port : '0) | (second_valid ? second.port : '0);
 
 endmodule
