@@ -38,6 +38,7 @@ module hcs_resp_xbar
   logic [BANKS*LOAD_W-1:0] load_payload;
   logic [BANKS*TAG_W-1:0]  ack_payload;
   logic [SOURCES-1:0]      take_primary;
+  logic [SOURCES-1:0]      picked_primary;
   logic [SOURCES-1:0]      take_alternate;
 
   // Port requests and grants
@@ -45,6 +46,7 @@ module hcs_resp_xbar
   logic [SOURCES-1:0]      primary_request_next [PORTS];
   logic [SOURCES-1:0]      alternate_request [PORTS];
   logic [SOURCES-1:0]      primary_grant [PORTS];
+  logic [SOURCES-1:0]      primary_pick_held [PORTS];
   logic [SOURCES-1:0]      alternate_grant [PORTS];
 
   // Load and acknowledge buffers
@@ -95,12 +97,14 @@ module hcs_resp_xbar
   // Collect primary grants by buffer
   always_comb begin
     take_primary = '0;
+    picked_primary = '0;
     for (int p = 0; p < PORTS; p++) begin
       for (int k = 0; k < SOURCES; k++) begin
         primary_request[p][k] = offer_primary[k][p];
         primary_request_next[p][k] = offer_primary_next[k][p];
       end
       take_primary = take_primary | primary_grant[p];
+      picked_primary = picked_primary | primary_pick_held[p];
     end
   end
 
@@ -133,10 +137,11 @@ module hcs_resp_xbar
       .primary_request  (primary_request[p]),
       .primary_request_next(primary_request_next[p]),
       .alternate_request(alternate_request[p]),
-      .primary_taken    (take_primary),
+      .primary_picked   (picked_primary),
       .load_payload     (load_payload),
       .ack_payload      (ack_payload),
       .primary_grant    (primary_grant[p]),
+      .primary_pick_held(primary_pick_held[p]),
       .alternate_grant  (alternate_grant[p]),
       .side_valid       (sr_valid[p]),
       .side_ready       (sr_ready[p]),

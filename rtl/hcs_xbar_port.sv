@@ -9,10 +9,11 @@ module hcs_xbar_port
   input  logic [2*BANKS-1:0]                primary_request,
   input  logic [2*BANKS-1:0]                primary_request_next,
   input  logic [2*BANKS-1:0]                alternate_request,
-  input  logic [2*BANKS-1:0]                primary_taken,
+  input  logic [2*BANKS-1:0]                primary_picked,
   input  logic [BANKS*(WORD_W+TAG_W+1)-1:0] load_payload,
   input  logic [BANKS*TAG_W-1:0]            ack_payload,
   output logic [2*BANKS-1:0]                primary_grant,
+  output logic [2*BANKS-1:0]                primary_pick_held,
   output logic [2*BANKS-1:0]                alternate_grant,
   input  logic                              side_valid,
   output logic                              side_ready,
@@ -96,11 +97,13 @@ module hcs_xbar_port
   end
 
   // Grant one buffer
-  // The alternate pick runs before primary grants are known, so a pick whose buffer
-  // delivers its primary offer is dropped rather than re-arbitrated.
+  // An alternate pick whose buffer's primary offer is picked by any port is dropped rather
+  // than re-arbitrated. The picks are registers, so other ports' side responses stay off
+  // this path. A primary offer that loses to its port's side response waits a cycle.
   assign primary_won = offered && !side_win;
   assign primary_grant = primary_pick & {SOURCES{!side_win}};
-  assign alternate_grant = alternate_pick & ~primary_taken & {SOURCES{alternate_allowed}};
+  assign primary_pick_held = primary_pick;
+  assign alternate_grant = alternate_pick & ~primary_picked & {SOURCES{alternate_allowed}};
   assign alternate_won = |alternate_grant;
   assign grant = primary_grant | alternate_grant;
 
