@@ -104,6 +104,8 @@ RTL_FILES = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open
 
 include model/murphi/model.mk
 include flow/hcs_top/top.mk
+include flow/common/phys_checks.mk
+include flow/common/checks.mk
 
 .PHONY: lint function ci top-early-synth
 
@@ -152,6 +154,10 @@ top-signoff:
 	taskset -c $(TOP_CPUS) signoff run signoff/hcs_top.toml --out build/signoff_top
 
 # The sign-off command at both levels, then the project's own checks
+# Every step runs even when an earlier one fails, so that every miss is known.
 signoff: all
-	$(MAKE) --no-print-directory bank-signoff
-	$(MAKE) --no-print-directory top-signoff
+	status=0; \
+	for step in bank-signoff top-signoff fourstate scan-shift-bank scan-shift-top phys-checks; do \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
+	done; \
+	exit $$status

@@ -24,6 +24,7 @@ export BANK_SDC = $(SDC_FILE)
 # Synthesis blackboxes hcs_bank because its Liberty view is among ADDITIONAL_LIBS.
 export BANK_VIEWS ?= $(TOP_ROOT)/build/hcs_bank/views
 export BANK_SYNTH_STAT ?= $(TOP_ROOT)/build/hcs_bank/reports/asap7/hcs_bank/base/synth_stat.txt
+export BANK_FINAL_REPORT ?= $(TOP_ROOT)/build/hcs_bank/logs/asap7/hcs_bank/base/6_report.json
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/hcs_bank.lef
 export ADDITIONAL_LIBS = $(BANK_VIEWS)/hcs_bank_slow.lib
 export GDS_ALLOW_EMPTY = hcs_bank
@@ -56,9 +57,10 @@ export TOP_ASPECT_RATIO = 2.2
 export TOP_CORE_MARGIN_UM = 1.08
 export TOP_CHANNEL_MIN_UM = 2.16
 export TOP_CHANNEL_MAX_UM = 12
-# The spine's busiest cut was planned at about 1,900 wires. The placed top puts about 3,300
-# nets across it, against about 3,200 horizontal tracks on M2, M4 and M6 in a 51 um spine, so
-# the spine does not route at this height.
+# The outline holds the final cells of both levels at 53%: the routed bank's own, and the top's
+# synthesized cells grown as the bank's grew. That leaves a spine of about 77 um. Sized from
+# synthesized areas alone, the spine was 50 um and global route overflowed along its whole
+# length (runs r005 and r007).
 export TOP_SPINE_MIN_UM = 50
 export TOP_OUTLINE_FIT ?= 0
 # Rows stop 6 um east and west of each bank, so channels up to 12 um have no rows and

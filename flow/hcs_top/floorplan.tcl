@@ -44,7 +44,21 @@ if {![regexp {Chip area for module '\\hcs_bank': ([0-9.]+)} $text -> bank_total]
 if {![regexp -line {^\s+([0-9]+)\s+([0-9.]+)\s+fakeregfile_128x64\s*$} $text -> sram_count sram_area]} {
   error "floorplan: no register files in $::env(BANK_SYNTH_STAT)"
 }
-set bank_cells [expr {$bank_total - $sram_area}]
+set bank_synth_cells [expr {$bank_total - $sram_area}]
+
+# Read the routed bank's cell area
+# Scan, the clock tree and repair grow the cells well beyond their synthesized area, and the
+# outline must hold the final cells at the target utilization. The routed bank gives its own
+# final area, and its growth from synthesis stands in for the top's, which is not built yet.
+package require json
+set report [open $::env(BANK_FINAL_REPORT)]
+set metrics [json::json2dict [read $report]]
+close $report
+set bank_cells [expr {[dict get $metrics finish__design__instance__area] \
+  - [dict get $metrics finish__design__instance__area__class:macro] \
+  - [dict get $metrics finish__design__instance__area__class:fill_cell] \
+  - [dict get $metrics finish__design__instance__area__class:tap_cell]}]
+set growth [expr {$bank_cells / $bank_synth_cells}]
 
 # Sum the top's own synthesized cells
 set top_cells 0.0
@@ -63,7 +77,8 @@ foreach inst [$block getInsts] {
 set utilization [expr {$::env(TOP_UTILIZATION) / 100.0}]
 set aspect $::env(TOP_ASPECT_RATIO)
 set margin $::env(TOP_CORE_MARGIN_UM)
-set content [expr {8 * ($bank_cells + $sram_area) + $top_cells}]
+set top_final [expr {$growth * $top_cells}]
+set content [expr {8 * ($bank_cells + $sram_area) + $top_final}]
 set core_area [expr {$content / $utilization}]
 set a [expr {1.0 / $aspect}]
 set b [expr {-2.0 * $margin * (1.0 + $a)}]
@@ -73,10 +88,12 @@ set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_width / $aspect - 2 * $margin}]
 
 puts "Top outline derivation"
-puts [format "  bank cells (synthesized)    %9.1f um2" $bank_cells]
+puts [format "  bank cells (synthesized)    %9.1f um2" $bank_synth_cells]
+puts [format "  bank cells (routed)         %9.1f um2 (growth %.3f)" $bank_cells $growth]
 puts [format "  bank register files         %9.1f um2 (%d x fakeregfile_128x64)" $sram_area $sram_count]
 puts [format "  eight banks                 %9.1f um2" [expr {8 * ($bank_cells + $sram_area)}]]
 puts [format "  top cells (synthesized)     %9.1f um2 (%d cells)" $top_cells $top_count]
+puts [format "  top cells (expected final)  %9.1f um2" $top_final]
 puts [format "  cells and register files    %9.1f um2" $content]
 puts [format "  core at %.0f%% utilization    %9.1f um2" [expr {100 * $utilization}] $core_area]
 puts [format "  core at %.1f:1 (margin %.2f) %9.3f x %.3f um" $aspect $margin $core_width $core_height]
