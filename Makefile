@@ -23,7 +23,7 @@ BANK_ORFS = taskset -c $(BANK_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME)
   DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(BANK_WORK) NUM_CORES=8 \
   DONT_USE_CELLS='$(BANK_DONT_USE)'
 
-.PHONY: bank-synth bank-floorplan bank-place bank-timing bank-early bank-cts bank-grt bank-route bank-final \
+.PHONY: bank-synth bank-floorplan bank-place bank-timing bank-early bank-cts bank-grt bank-route bank-final bank-eco \
   bank-gds bank-views bank-image bank-signoff check-floorplan check-floorplan-bad clean-bank
 
 bank-synth:
@@ -53,6 +53,11 @@ bank-route:
 	$(BANK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 bank-final:
+	$(BANK_ORFS) do-finish
+
+# Timing ECO on the routed bank against its extracted wires, then the final stage again
+bank-eco:
+	$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hcs_bank/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(BANK_ORFS) do-finish
 
 bank-gds:
@@ -130,7 +135,7 @@ ci:
 .PHONY: all handoff signoff top-signoff
 
 all:
-	$(MAKE) --no-print-directory bank-place bank-cts bank-grt bank-route bank-final bank-gds bank-views
+	$(MAKE) --no-print-directory bank-place bank-cts bank-grt bank-route bank-final bank-eco bank-gds bank-views
 	$(MAKE) --no-print-directory top-place top-cts top-grt top-route top-final top-gds
 	$(MAKE) --no-print-directory handoff
 
@@ -150,7 +155,7 @@ handoff:
 	done
 	ls -l $(HANDOFF)/hcs_bank $(HANDOFF)/hcs_top
 
-top-signoff:
+top-signoff: top-power-sources
 	taskset -c $(TOP_CPUS) signoff run signoff/hcs_top.toml --out build/signoff_top
 
 # The sign-off command at both levels, then the project's own checks

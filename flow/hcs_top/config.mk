@@ -109,7 +109,11 @@ export CTS_CLUSTER_DIAMETER = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/hcs_top/clock.tcl
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+# The routed bank lost 50 to 70 ps of setup from global route to its extracted wires, so the
+# top's repair keeps a margin too, and slew and capacitance 20% under their limits.
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Reports
 export SKIP_REPORT_METRICS = 1

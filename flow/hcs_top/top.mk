@@ -39,7 +39,7 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' BANK_VIEWS=$(TOP_VIEWS)
 
 .PHONY: top-views top-synth top-floorplan top-place top-timing top-congestion top-early top-image check-top-floorplan \
-  top-cts top-grt top-route top-final top-gds clean-top
+  top-cts top-grt top-route top-final top-gds top-power-sources clean-top
 
 top-views: $(TOP_VIEWS)/hcs_bank_slow.lib $(TOP_VIEWS)/hcs_bank_fast.lib $(TOP_VIEWS)/hcs_bank_typ.lib
 
@@ -79,6 +79,11 @@ top-final:
 
 top-gds:
 	$(TOP_ORFS) do-gds
+
+# Bump feed points for the drop analysis, written into the top's sign-off configuration
+top-power-sources:
+	SOURCES_ODB=$(TOP_RESULTS)/6_final.odb SOURCES_CONFIG=$(CURDIR)/signoff/hcs_top.toml \
+	  taskset -c $(TOP_CPUS) openroad -no_init -no_splash -exit -threads 1 $(CURDIR)/scripts/bump_sources.tcl
 
 top-early:
 	signoff run signoff/hcs_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/hcs_top_early
