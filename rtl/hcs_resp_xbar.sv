@@ -39,6 +39,7 @@ module hcs_resp_xbar
   logic [BANKS*TAG_W-1:0]  ack_payload;
   logic [SOURCES-1:0]      take_primary;
   logic [SOURCES-1:0]      picked_primary;
+  logic [SOURCES-1:0]      picked_primary_next;
   logic [SOURCES-1:0]      take_alternate;
 
   // Port requests and grants
@@ -46,7 +47,7 @@ module hcs_resp_xbar
   logic [SOURCES-1:0]      primary_request_next [PORTS];
   logic [SOURCES-1:0]      alternate_request [PORTS];
   logic [SOURCES-1:0]      primary_grant [PORTS];
-  logic [SOURCES-1:0]      primary_pick_held [PORTS];
+  logic [SOURCES-1:0]      primary_pick_ahead [PORTS];
   logic [SOURCES-1:0]      alternate_grant [PORTS];
 
   // Load and acknowledge buffers
@@ -97,14 +98,25 @@ module hcs_resp_xbar
   // Collect primary grants by buffer
   always_comb begin
     take_primary = '0;
-    picked_primary = '0;
+    picked_primary_next = '0;
     for (int p = 0; p < PORTS; p++) begin
       for (int k = 0; k < SOURCES; k++) begin
         primary_request[p][k] = offer_primary[k][p];
         primary_request_next[p][k] = offer_primary_next[k][p];
       end
       take_primary = take_primary | primary_grant[p];
-      picked_primary = picked_primary | primary_pick_held[p];
+      picked_primary_next = picked_primary_next | primary_pick_ahead[p];
+    end
+  end
+
+  // Register the buffers picked by any port
+  // Each port registers its own pick from the same next values, so the set is the OR of
+  // the ports' registered picks.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      picked_primary <= '0;
+    end else begin
+      picked_primary <= picked_primary_next;
     end
   end
 
@@ -141,7 +153,7 @@ module hcs_resp_xbar
       .load_payload     (load_payload),
       .ack_payload      (ack_payload),
       .primary_grant    (primary_grant[p]),
-      .primary_pick_held(primary_pick_held[p]),
+      .primary_pick_ahead(primary_pick_ahead[p]),
       .alternate_grant  (alternate_grant[p]),
       .side_valid       (sr_valid[p]),
       .side_ready       (sr_ready[p]),

@@ -13,7 +13,7 @@ module hcs_xbar_port
   input  logic [BANKS*(WORD_W+TAG_W+1)-1:0] load_payload,
   input  logic [BANKS*TAG_W-1:0]            ack_payload,
   output logic [2*BANKS-1:0]                primary_grant,
-  output logic [2*BANKS-1:0]                primary_pick_held,
+  output logic [2*BANKS-1:0]                primary_pick_ahead,
   output logic [2*BANKS-1:0]                alternate_grant,
   input  logic                              side_valid,
   output logic                              side_ready,
@@ -98,11 +98,12 @@ module hcs_xbar_port
 
   // Grant one buffer
   // An alternate pick whose buffer's primary offer is picked by any port is dropped rather
-  // than re-arbitrated. The picks are registers, so other ports' side responses stay off
-  // this path. A primary offer that loses to its port's side response waits a cycle.
+  // than re-arbitrated. The picked set is registered from every port's pick a cycle ahead,
+  // so other ports' picks and side responses stay off this path. A primary offer that
+  // loses to its port's side response waits a cycle.
   assign primary_won = offered && !side_win;
   assign primary_grant = primary_pick & {SOURCES{!side_win}};
-  assign primary_pick_held = primary_pick;
+  assign primary_pick_ahead = primary_pick_next;
   assign alternate_grant = alternate_pick & ~primary_picked & {SOURCES{alternate_allowed}};
   assign alternate_won = |alternate_grant;
   assign grant = primary_grant | alternate_grant;
