@@ -204,18 +204,23 @@ spine's 18,200 um2, because the spine's height is set by its wires, and the resp
 placed there to keep the banks below about 70%.
 
 The first synthesis and placement replaced these estimates (runs r001 to r004). The top's own logic came to about
-76,000 cells and 11,700 um2, because its staging entries and response buffers are flip-flops, and a bank to about
-14,000 cells and 2,140 um2 besides its macros. At 53% this gives a die of 410.1 x 186.8 um. The banks are 96.12 um
-wide, so that four banks and three channels of about 4 um fill the width, and their height (68.04 um) follows from
-their density. A global-route probe of the first placed top overflowed on every layer, so the spine as synthesized
-does not route at this utilization (finding R10 stands).
+78,500 cells and 12,400 um2 at synthesis, because its staging entries and response buffers are flip-flops, and a
+bank to about 14,000 cells and 2,140 um2 besides its macros. The banks are 96.12 um wide and 68.04 um tall, which
+follows from their density.
+
+Scan, the clock tree and repair grow the cells well beyond their synthesized area: the routed bank's cells take
+2,984 to 3,049 um2, 40 to 42% more than at synthesis. The outline is therefore sized for the final cells at 53%.
+The floorplan takes the routed bank's own cell area and grows the top's synthesized area by the same factor, which
+gives a die of 468.8 x 213.3 um and a spine of 75 um (run r009). Sized from synthesized areas, the die was 410 x
+187 um with a 50 um spine, and the utilization of the final cells came to 66.7%. Global-route probes overflow at
+both sizes (runs r005 to r010), so finding R10 stands.
 
 Pins:
 
 * Ingress (299 pins) on the west edge and egress (274 pins) on the east edge, within the spine's height, on M4 and
   M6. The 49 um edge offers about 1,780 tracks on those layers.
-* Core ports (8 x 171 = 1,368 pins) on the north edge on M7, over the middle of the north row. The middle 176 um
-  gives about 2,750 M7 tracks, so the ports use half of them.
+* Core ports (8 x 172 = 1,376 pins) on the north edge on M7, over the middle of the north row, on every second
+  M7 track (176 um).
 * APB (81), scan (211), resets and clocks (4) on the south edge on M7.
 
 Layers: the banks route on M1 to M6 and bring their supplies out on M6. The top routes signals on M1 to M7 and

@@ -263,9 +263,9 @@ set egress [buses $block {eg_valid eg_credit eg_reset eg_last eg_err eg_bytes eg
 place_edge $egress east {M4 M6} [expr {$spine_bottom + $edge_keepout}] [expr {$spine_top - $edge_keepout}]
 
 # Place the core port pins over the middle of the north row
-# Each port's pins stay together, ports in order from west to east, on about every fourth M7
-# track. Only M7 crosses the banks, and with the pins on every second track the corridor over
-# the north row overflowed at global route (run r008).
+# Each port's pins stay together, ports in order from west to east, on every second M7 track.
+# Spread over every fourth track, they left the overflow almost as it was (run r010) and
+# lengthened the paths to the port fronts.
 set core_pins {}
 for {set port 0} {$port < 8} {incr port} {
   foreach field {req_valid req_ready req_op req_seg req_lane req_be req_tag req_data
@@ -273,7 +273,7 @@ for {set port 0} {$port < 8} {incr port} {
     lappend core_pins {*}[bus $block cp${port}_$field]
   }
 }
-set core_span [expr {([llength $core_pins] + 1) * 4 * 0.064}]
+set core_span [expr {([llength $core_pins] + 1) * 2 * 0.064}]
 set middle [expr {$die_width / 2.0}]
 place_edge $core_pins north {M7} [expr {$middle - $core_span / 2.0}] [expr {$middle + $core_span / 2.0}]
 
