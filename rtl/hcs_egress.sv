@@ -54,7 +54,6 @@ module hcs_egress
   logic [ENTRY_INDEX_W-1:0] free_entry;
   logic free_some;
   logic free_several;
-  logic release_entry;
   logic reserve;
   logic [ENTRY_INDEX_W:0] reserve_sequence;
   logic write_valid;
@@ -125,7 +124,6 @@ module hcs_egress
     .free_entry      (free_entry),
     .free_some       (free_some),
     .free_several    (free_several),
-    .release_entry   (release_entry),
     .reserve         (reserve),
     .reserve_sequence(reserve_sequence),
     .write_valid     (write_valid),
@@ -178,7 +176,6 @@ module hcs_egress
     .free_entry      (free_entry),
     .free_some       (free_some),
     .free_several    (free_several),
-    .release_entry   (release_entry),
     .reserve         (reserve),
     .reserve_sequence(reserve_sequence),
     .write_valid     (write_valid),

@@ -10,7 +10,6 @@ module hcs_egress_staging
   output logic [$clog2(STAGING_ENTRIES)-1:0] free_entry,
   output logic                        free_some,
   output logic                        free_several,
-  output logic                        release_entry,
   input  logic                        reserve,
   input  logic [$clog2(STAGING_ENTRIES):0] reserve_sequence,
 
@@ -86,11 +85,10 @@ module hcs_egress_staging
   assign free_some = free_up_late || (free_down_late ? free_level[1] : free_level[0]);
   assign free_several = free_up_late ? free_level[0] : (free_down_late ? free_level[2] : free_level[1]);
 
-  // Take the oldest free entry, or the one the packer takes now
-  assign free_entry = free_some ? free_list[free_head] : pointer;
+  // Take the oldest free entry
+  assign free_entry = free_list[free_head];
 
   // Free list
-  // An entry taken back in the cycle the packer releases it still passes through the list, which is empty then.
   always_ff @(posedge clk) begin
     if (rst) begin
       free_head <= '0;
@@ -158,7 +156,6 @@ module hcs_egress_staging
 
   assign {read_data, read_count, read_last, read_err, read_thread} = read_fields;
   assign consume = read_valid && read_take;
-  assign release_entry = consume;
 
   // Follow the link, including one applied in this cycle
   always_comb begin

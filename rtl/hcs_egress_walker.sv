@@ -31,7 +31,6 @@ module hcs_egress_walker
   input  logic [$clog2(STAGING_ENTRIES)-1:0] free_entry,
   input  logic                          free_some,
   input  logic                          free_several,
-  input  logic                          release_entry,
   output logic                          reserve,
   output logic [$clog2(STAGING_ENTRIES):0] reserve_sequence,
   output logic                          write_valid,
@@ -229,9 +228,11 @@ module hcs_egress_walker
     end
   end
 
-  // Count free entries, including the one the packer takes now
-  assign entry_available = free_some || release_entry;
-  assign entries_available_two = free_several || (free_some && release_entry);
+  // Count free entries
+  // An entry that the packer releases is counted from the next cycle. Taken back in the same
+  // cycle, it put the packer, staging and walker issue on one path across the spine (run r011).
+  assign entry_available = free_some;
+  assign entries_available_two = free_several;
 
   // Hold the last entry back while the oldest chain is parked, so that chain takes the next released entry
   always_comb begin
