@@ -9,8 +9,8 @@ handed off.
 Pin sides and order
 -------------------
 
-The die is a 2.2:1 rectangle. Its outline follows from the synthesized area at 53% utilization and is fixed at RTL
-freeze (Packet header context store: plan, section Floorplan). The pins are placed by ``flow/hcs_top/floorplan.tcl``
+The die is a 2.2:1 rectangle. Its outline holds the final cells of both levels at 53% utilization and is fixed at
+RTL freeze (Packet header context store: plan, section Floorplan). The pins are placed by ``flow/hcs_top/floorplan.tcl``
 in the order below, spread evenly over the span given.
 
 .. list-table::

@@ -2,7 +2,8 @@ Run r008: the top's spine after the data gather
 ===============================================
 
 The top was placed and probed at global route twice, with the RTL of commits 102e14d (r008a: egress read data
-gathered in two halves) and 02052ef (r008b: port-front, allocator, packer and crossbar timing fixes as well), and
+gathered in two halves; the port-front and allocator changes of commit e79135c were being written in the same tree
+and may be in part of it) and 02052ef (r008b: port-front, allocator, packer and crossbar timing fixes as well), and
 with the views of the placed bank. Probes stop global routing after two congestion passes; they judge the placement.
 
 ========================================= ========== ============ ================= ============================

@@ -1,16 +1,17 @@
 Run r009: the top on the outline sized for final cells, and its first clock tree
 ================================================================================
 
-The top was built with the RTL of commit e79135c and the views of the routed bank (run r007, before its ECO), on the
+The top was built at commit f05a6cf (the RTL of 02052ef) with the views of the routed bank (run r007, before its ECO), on the
 outline that the floorplan now sizes for the final cells of both levels at 53%: 468.8 x 213.3 um with a 75 um spine.
-Run r010 repeated the placement with the core-port pins spread over every fourth M7 track.
+Run r010 repeated the placement with the core-port pins spread over every fourth M7 track (the floorplan change of
+commit e3e203e, reverted in 2d2f32b).
 
-==================================== ================ =================== ================================
-Run                                  Placed WNS/TNS   Global-route overflow Worst placed path
-==================================== ================ =================== ================================
-r009, 75 um spine                    -98.2 / -30.2 ns not run             crossbar, port 2 pick to port 6 data
-r010, core-port pins spread          -141.0 / -34.6 ns 107,130            crossbar, port 2 pick to port 0 data
-==================================== ================ =================== ================================
+=============================== ================== ========== ======================================
+Run                             Placed WNS / TNS   Overflow   Worst placed path
+=============================== ================== ========== ======================================
+r009, 75 um spine               -98.2 / -30.2 ns   not run    crossbar, port 2 pick to port 6 data
+r010, core-port pins spread     -141.0 / -34.6 ns  107,130    crossbar, port 2 pick to port 0 data
+=============================== ================== ========== ======================================
 
 Spreading the pins hardly changed the overflow (110,996 with an 80 um spine in run r008b) and lengthened the paths to
 the port fronts, so the pins went back to every second track. The congestion is in the spine's middle 230 um, where
