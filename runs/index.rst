@@ -16,6 +16,7 @@ r008a     top, global-route probe        102e14d+    -47.6 ps     -6.3 ns    +0.
 r008b     top, probe, 80 um spine        02052ef     -121.7 ps    -40.3 ns   +0.9 ps   110,996    not run not measured
 r009      top, clock tree (stopped)      f05a6cf     -98.2 ps     -30.2 ns   -12.6 ps  not run    not run not measured
 r010      top, probe, pins spread        f05a6cf+    -141.0 ps    -34.6 ns   -6.0 ps   107,130    not run not measured
+r012      top, clock tree (stopped)      9f83351     -79.9 ps     -25.1 ns   -8.6 ps   not run    not run not measured
 ========= ============================== =========== ============ ========== ========= ========== ======= ===========
 
 Setup is at SS and hold at FF, with placement parasitics and ideal clocks until a clock tree is built (the top's

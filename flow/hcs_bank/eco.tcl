@@ -40,6 +40,33 @@ foreach net [$block getNets] {
   }
 }
 
+# Split clock leaves whose far sinks are slow
+# Sign-off limits a clock pin's slew to 60 ps at TT. The leaf whose five far sinks read 64.5 ps
+# there read 78.5 ps at SS (run r007), so sinks above 70 ps at SS get a buffer of their own.
+set clock_slew_limit 70.0
+set slow_sinks [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max_rise] > $clock_slew_limit} {
+    dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set split 0
+dict for {net pins} $slow_sinks {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
+  puts "eco: clock net $net, [llength $pins] sinks over $clock_slew_limit ps, buffer at $location"
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net] -load_pins $pins -location $location \
+    -buffer_name clock_split_$split -net_name clock_split_net_$split
+  incr split
+}
+
 # Repair setup, then hold without losing setup
 # The HB delay cells are freed as in the clock tree step.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]

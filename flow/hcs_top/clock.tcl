@@ -9,12 +9,9 @@ estimate_parasitics -placement
 report_clock_skew -setup -corner slow
 report_clock_skew -hold -corner fast
 
-# Hang the banks on the register tree
-# A bank's registers are clocked its insertion delay after its clock pin (207 to 284 ps at SS
-# in its view, mean register arrival 275 ps), so its pin leads the top's mean register by that.
-attach_macro_clocks BUFx12_ASAP7_75t_L $::env(TOP_BANK_CLOCK_LEAD)
-
 # Report the banks' clock pins against the top's registers
+# A bank's registers are clocked its insertion delay after its clock pin (207 to 284 ps at SS
+# in its view), which the tree builder balances against the top's own registers.
 set register_total 0.0
 set register_count 0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -102,10 +102,11 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/hcs_bank/rc.tcl
 
 # Clock tree
-# The banks leave the tree before it is built and join the register tree after it, their
-# clock pins leading the top's mean register by the bank's own mean register arrival.
-export PRE_CTS_TCL = $(TOP_FLOW)/hcs_top/cts_setup.tcl
-export TOP_BANK_CLOCK_LEAD = 275
+# The banks are sinks whose insertion delay the tree builder reads from their views, so
+# their clock pins are reached that much ahead of the top's registers. This puts the top's
+# registers at about 660 ps (run r009). Hung on the register tree after it was built, as the
+# register files are in the bank, the banks' pins spread from 335 to 616 ps against a 255 ps
+# target, because one trunk feeds banks up to 230 um apart (run r012).
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_DIAMETER = 20
 export SKIP_CTS_REPAIR_TIMING = 1
