@@ -162,7 +162,9 @@ source $::env(MAKE_TRACKS)
 # multiple of both pitches (0.144 um). R0 puts the north row's pins on its south edge and MX
 # the south row's pins on its north edge, both facing the spine.
 set track_grid 0.144
-set channel [snap_down [expr {min($channel_max, ($core_width - 4 * $bank_width) / 3.0)}] $track_grid]
+# Bank widths are not a multiple of the grid, so placed channels vary by one grid step, and the
+# widest is kept a step under the limit (12.02 um came out of a 12 um target in run r012).
+set channel [snap_down [expr {min($channel_max - $track_grid, ($core_width - 4 * $bank_width) / 3.0)}] $track_grid]
 set row_width [expr {4 * $bank_width + 3 * $channel}]
 set row_left [snap_down [expr {$core_left + ($core_width - $row_width) / 2.0}] $track_grid]
 if {$row_left < $core_left} {
