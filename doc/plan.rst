@@ -547,3 +547,39 @@ interface prevents. Each is described step by step as a testbench case in the pr
      - None. A free issued in the cycle right after the pop still finds the credit returned, so the pushed list
        never flags a live segment while ``al_credit`` returns in the cycle after each pop.
      - 
+
+Verification
+------------
+
+The top's testbench (``tb/hcs_tb.sv``) checks every response, egress beat and register read against the reference
+model in nine runs, which together take about 13 s. The bank is checked in place by the same testbench. Line and
+branch coverage are 100% at both levels. The sign-off command's mutation runs catch 28 of 30 drawn mutants at the
+top (17 of 20 control mutants) and 28 of 30 at the bank (18 of 20), in CI at commit cb3ae37.
+
+Two of the top's survivors broke the rule that keeps the last free staging entry for the oldest parked sending chain,
+and case ``staging_last_entry`` now catches both (egress stops for good without the rule). The other survivors
+cannot be seen at the ports, for these reasons:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why the ports cannot see it
+   * - An alternate offer of a response buffer held back while another entry waits
+     - The primary offers still deliver every entry, so only latency under contention changes, and the order of
+       responses is free.
+   * - The walker's age matrix reset to ones
+     - Every context is idle in the first cycle after reset, which rewrites the matrix before it is read.
+   * - A meta or lane SRAM read enable held on
+     - The extra reads cost power only, because the read register loads only on a granted read.
+   * - A link with zero byte enables writing the meta SRAM
+     - The write has an all-zero mask, and the same-row rules keep reads off that row in that cycle.
+   * - One queue entry's clock gate fed an inverted clock
+     - In a zero-delay simulation the entry loads the same value half a cycle early and is read only after the
+       proper edge.
+   * - The bank's allocator-credit register losing its reset
+     - Its input comes from a register that the top's reset clears, and the allocator queues are empty then.
+
+Each of these passed all nine runs with the mutation applied by hand, which supports the reasons but does not
+prove them.
