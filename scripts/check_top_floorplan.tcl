@@ -26,12 +26,24 @@ if {abs($aspect - $::env(TOP_ASPECT_RATIO)) > 0.02 * $::env(TOP_ASPECT_RATIO)} {
 }
 
 # Check the utilization
-# Both levels count by their synthesized areas: the top's cells from its netlist, the banks'
-# cells and register files from the bank's synthesis report.
+# The outline holds the final cells of both levels: the routed bank's cells from its final
+# report, its register files from its synthesis report, and the top's synthesized cells grown
+# as the bank's grew from synthesis to routing.
 set stat [open $::env(BANK_SYNTH_STAT)]
 set text [read $stat]
 close $stat
-regexp {Chip area for module '\\hcs_bank': ([0-9.]+)} $text -> bank_total
+regexp {Chip area for module '\\hcs_bank': ([0-9.]+)} $text -> bank_synth_total
+regexp -line {^\s+([0-9]+)\s+([0-9.]+)\s+fakeregfile_128x64\s*$} $text -> sram_count sram_area
+package require json
+set report [open $::env(BANK_FINAL_REPORT)]
+set metrics [json::json2dict [read $report]]
+close $report
+set bank_cells [expr {[dict get $metrics finish__design__instance__area] \
+  - [dict get $metrics finish__design__instance__area__class:macro] \
+  - [dict get $metrics finish__design__instance__area__class:fill_cell] \
+  - [dict get $metrics finish__design__instance__area__class:tap_cell]}]
+set growth [expr {$bank_cells / ($bank_synth_total - $sram_area)}]
+set bank_total [expr {$bank_cells + $sram_area}]
 set netlist [open $::env(RESULTS_DIR)/1_2_yosys.v]
 set top_area 0.0
 set masters {}
@@ -46,9 +58,9 @@ dict for {master_name count} $masters {
   set top_area [expr {$top_area + $count * [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set utilization [expr {100.0 * (8 * $bank_total + $top_area) / $core_area}]
-puts [format "Utilization %.1f%% (banks 8 x %.1f um2, top %.1f um2, core %.1f um2)" \
-  $utilization $bank_total $top_area $core_area]
+set utilization [expr {100.0 * (8 * $bank_total + $growth * $top_area) / $core_area}]
+puts [format "Utilization %.1f%% (banks 8 x %.1f um2, top %.1f um2 grown by %.3f, core %.1f um2)" \
+  $utilization $bank_total $top_area $growth $core_area]
 if {abs($utilization - $::env(TOP_UTILIZATION)) > 1.0} {
   fail [format "outline: utilization %.1f%%, not %s%%" $utilization $::env(TOP_UTILIZATION)]
 }
@@ -170,7 +182,8 @@ if {$::env(MAX_ROUTING_LAYER) ne "M7"} {
 }
 
 # Trace the scan chains
-# Each chain runs from its scan_in port through SI and QN of each flop, past port buffers,
+# Each chain runs from its scan_in port through SI and QN of each flop, past buffers and
+# inverters that repair put on the chain,
 # to its scan_out port.
 proc next_loads {net} {
   set loads {}
@@ -194,7 +207,7 @@ proc reached_port {net depth} {
   }
   foreach iterm [next_loads $net] {
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
       set port [reached_port [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
       if {$port ne ""} {
         return $port
@@ -216,7 +229,7 @@ proc reached_flop {net depth} {
   }
   foreach iterm [next_loads $net] {
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
       set flop [reached_flop [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
       if {$flop ne ""} {
         return $flop
@@ -232,14 +245,14 @@ for {set port $::env(SCAN_FIRST_PORT)} {$port < $::env(SCAN_FIRST_PORT) + $::env
   set length 0
   set ended 0
   for {set step 0} {$step < 100000} {incr step} {
-    set flop [reached_flop $net 4]
+    set flop [reached_flop $net 16]
     if {$flop ne ""} {
       incr length
       dict set chained [$flop getName] $port
       set net [[$flop findITerm QN] getNet]
       continue
     }
-    set ended [expr {[reached_port $net 4] eq "scan_out\[$port\]"}]
+    set ended [expr {[reached_port $net 16] eq "scan_out\[$port\]"}]
     break
   }
   if {!$ended} {
