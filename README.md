@@ -76,9 +76,11 @@ Open, each in `signoff/pending` with its figure:
   final netlist, the top's IR drop with the bump feed points (`make top-power-sources` writes them), and RTL freeze.
 - Ingress does not accept interleaved headers. The interface requires each header in one piece; the protocol model's
   interleaved case (`tests/cases/murphi_pool_exhaustion_interleaved.case`) stalls the RTL and is not in the cases run.
-- The top's floorplan and scan check (`make check-top-floorplan`, not in CI) reports scan-chain errors on placements
-  since the stitch began to buffer scan outputs, while the scan shift simulation traces every chain of the same
-  placements without error; the cause is not examined.
+- The top's floorplan and scan check (`make check-top-floorplan`, not in CI) fails on the run r012 placement only
+  on four 12.02 um channels; the floorplan now keeps them a grid step under 12 um, not yet placed again.
+- After the top's clock tree (run r013, registers at about 670 ps) the worst endpoint is the core reset's
+  synchronizer at -315 ps. The likely cause, not yet confirmed by a path report, is that the reset ports' bound
+  (`set_max_delay -ignore_clock_latency`) meets an input delay that counts from the mean register arrival.
 - The four-state simulation runs on a synthesized netlist, because Icarus cannot elaborate the RTL.
 
 ## Using the repository
