@@ -11,7 +11,7 @@ r004      bank, routed, whole sign-off   f79ed97     -48.0 ps     -0.908 ns  -8.
 r005      top, global route (F3)         8243ee1+    -111.1 ps    -4.2 ns    +0.6 ps   421,403    not run not measured
 r006      bank, routed, whole sign-off   1476f59     -8.5 ps      -22.6 ps   +1.2 ps   0          0       3,049 um2
 r007      bank, routed                   2aff33f     -52.1 ps     -567.5 ps  +6.6 ps   0          0       2,984 um2
-r007      bank, ECO, whole sign-off      cb3ae37     +7.0 ps      0          +7.1 ps   0          0       2,984 um2
+r007      bank, ECO, SIGNOFF PASS        18d6ae0     +10.6 ps     0          +7.2 ps   0          0       2,984 um2
 r008a     top, global-route probe        102e14d+    -47.6 ps     -6.3 ns    +0.6 ps   454,315    not run not measured
 r008b     top, probe, 80 um spine        02052ef     -121.7 ps    -40.3 ns   +0.9 ps   110,996    not run not measured
 r009      top, clock tree (stopped)      f05a6cf     -98.2 ps     -30.2 ns   -12.6 ps  not run    not run not measured
@@ -21,6 +21,6 @@ r012      top, clock tree (stopped)      9f83351     -79.9 ps     -25.1 ns   -8.
 
 Setup is at SS and hold at FF, with placement parasitics and ideal clocks until a clock tree is built (the top's
 figures are after placement in every row). Overflow is from global routing (r003, r008 and r010: probes on the placed
-database). The two r007 rows are the same run before and after its timing ECO; the second row's figures are the
-sign-off command's. A commit with + carries the changes its record names. Cell area excludes SRAMs, taps and fill, except in r001
+database). The two r007 rows are the same run before and after its timing ECO rounds; the second row's figures are the
+sign-off command's, from the run that gave SIGNOFF PASS. A commit with + carries the changes its record names. Cell area excludes SRAMs, taps and fill, except in r001
 where it is the synthesized area with the SRAMs.

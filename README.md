@@ -9,16 +9,18 @@ The target is ASAP7 at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C.
 
 ![Routed bank partition](runs/images/bank_route_r007.png)
 
-The picture shows the routed bank partition of run r007 (96.12 x 68.04 um): the five register files along its north
-edge and the queues, arbiters and write merge between them and the pin edge on the south. The placed top is shown in
+The picture shows the routed bank partition of run r007 (96.12 x 68.04 um), before its second ECO round: the five
+register files along its north edge and the queues, arbiters and write merge between them and the pin edge on the
+south. The placed top is shown in
 `runs/images/top_congestion_r008b.png` with its global-route congestion.
 
 ## Status
 
-The design is **not signed off**. The bank is routed to GDS and passes every sign-off check but one clock pin's slew
-(run r007). The top is placed on the outline for 53% utilization of the final cells, but it does not route: global
-route overflows in the middle of its spine, and it is far over its cell ceiling. Testbench figures come from commit
-9f83351; layout figures from the run named in each row (runs/index.rst gives each run's commit).
+The design is **not signed off**. The bank partition is routed to GDS and signed off: the whole `signoff` run gives
+SIGNOFF PASS (run r007, after two timing ECO rounds on the routed database). The top is placed on the outline for
+53% utilization of the final cells, but it does not route: global route overflows in the middle of its spine, and it
+is far over its cell ceiling. Testbench figures come from commit 02a79e5; layout figures from the run named in each
+row (`runs/index.rst` gives each run's commit).
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -32,17 +34,18 @@ route overflows in the middle of its spine, and it is far over its cell ceiling.
 | Mutants caught, bank level | as the command sets | 93% and 90% (control) | r007 sign-off |
 | Bank cells (synthesis) | at most 63,000 | 14,099 | r007 |
 | Top cells (synthesis) | at most 48,000 | 78,543 (missed) | r009 |
-| Bank setup slack at SS, extracted | at least 0 | +7.0 ps | r007 after ECO |
-| Bank hold slack at FF, extracted | at least 0 | +7.1 ps | r007 after ECO |
+| Bank setup slack at SS, extracted | at least 0 | +10.6 ps | r007 after ECO |
+| Bank hold slack at FF, extracted | at least 0 | +7.2 ps | r007 after ECO |
 | Bank IR drop | at most 0.5% | 0.380% | r007 |
 | Bank DRC and LVS | clean | clean | r007 |
-| Bank clock-pin slew at TT | at most 60 ps | 64.5 ps on 5 pins (missed) | r007 |
+| Bank clock-pin slew at TT | at most 60 ps | pass (64.5 ps on 5 pins before the second ECO) | r007 |
 | Bank gate-level simulation, random starts | pass | pass | r007 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS | r007 |
 | Top setup slack at SS, placed | within 5% of 941 ps | -98.2 ps (missed) | r009 |
 | Top global-route overflow | 0 | 107,130 (missed) | r010 |
-| Utilization, both levels, final cells | 53% | 66.7% on the old outline (missed); the outline is now sized for 53% | own script, r005 placement |
-| SLVT share | at most 28% | 6.4% | own script, r005 placement and r006 bank |
-| Scan chains | at most 700 flops | bank 474 to 475; placed top 69 to 585 | own scan shift simulation |
+| Utilization, both levels | 53% of final cells | 51.1% with the placed top (r012) and the routed bank | own script |
+| SLVT share | at most 28% | 6.0% | own script, r012 placement and r007 bank |
+| Scan chains | at most 700 flops | bank 474 to 475 (final netlist); placed top 69 to 585 | own scan shift simulation |
 | Control outputs known after reset | all | all 23 | own four-state simulation |
 
 ## What is closed and open
@@ -53,8 +56,8 @@ Closed:
 - The protocol models (`make model`), whose counterexamples run as testbench cases.
 - The RTL at full size (queue depth 3) and the testbench: nine runs, all passing from zero, random and all-ones
   starts, with mutants above both bars and 100% line and branch coverage at both levels.
-- The bank through routing, a timing ECO on the routed database, GDS and its views, with every sign-off check passing
-  except one clock pin's slew (run r007).
+- The bank partition: routed, two timing ECO rounds on the routed database, GDS and its views, signed off with
+  SIGNOFF PASS (run r007, figures in `runs/signoff.csv`).
 - The project's own checks: four-state simulation, scan shift simulation, flat timing across the levels, clock
   arrivals across the levels, utilization, aspect ratio and channels, SLVT share (`make signoff` runs them after the
   command; each is shown to fail on a bad input by its `-bad` target).
@@ -71,7 +74,6 @@ Open, each in `signoff/pending` with its figure:
 - The top misses setup after placement (-98.2 ps in run r009). The paths found since then were fixed in the RTL
   (commits 1cd562b and 9f83351) but not yet placed again. The top's clock tree now hangs the banks on the register
   tree after it is built (commit e3e203e), because balancing them as macros put the top's registers at 664 ps.
-- One bank clock leaf drives five far flops at 64.5 ps of slew at TT against 60 ps; a second ECO round splits it.
 - Not run: the top's routing, GDS and sign-off, flat timing with a routed top, the top's scan shift simulation on a
   final netlist, the top's IR drop with the bump feed points (`make top-power-sources` writes them), and RTL freeze.
 - Ingress does not accept interleaved headers. The interface requires each header in one piece; the protocol model's
