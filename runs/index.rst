@@ -17,10 +17,11 @@ r008b     top, probe, 80 um spine        02052ef     -121.7 ps    -40.3 ns   +0.
 r009      top, clock tree (stopped)      f05a6cf     -98.2 ps     -30.2 ns   -12.6 ps  not run    not run not measured
 r010      top, probe, pins spread        f05a6cf+    -141.0 ps    -34.6 ns   -6.0 ps   107,130    not run not measured
 r012      top, clock tree (stopped)      9f83351     -79.9 ps     -25.1 ns   -8.6 ps   not run    not run not measured
+r013      top, clock tree (stopped)      18d6ae0     -314.6 ps    -156.0 ns  not run   not run    not run not measured
 ========= ============================== =========== ============ ========== ========= ========== ======= ===========
 
 Setup is at SS and hold at FF, with placement parasitics and ideal clocks until a clock tree is built (the top's
-figures are after placement in every row). Overflow is from global routing (r003, r008 and r010: probes on the placed
+figures are after placement in every row but r013, whose are after the clock tree, during repair). Overflow is from global routing (r003, r008 and r010: probes on the placed
 database). The two r007 rows are the same run before and after its timing ECO rounds; the second row's figures are the
 sign-off command's, from the run that gave SIGNOFF PASS. A commit with + carries the changes its record names. Cell area excludes SRAMs, taps and fill, except in r001
 where it is the synthesized area with the SRAMs.
