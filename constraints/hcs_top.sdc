@@ -123,14 +123,17 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Resets
 # Each reset pin enters a two-flop synchronizer in its own domain, so it is asynchronous. Its
-# budget is timed like any input's, and the hold check is dropped because the synchronizer
-# takes any arrival. A bound that ignored clock latency met an input delay counted from the
-# mean register arrival and read -315 ps once the tree was built (run r013).
+# budget stands and is bounded by one period of that domain, and the hold check is dropped
+# because the synchronizer takes any arrival. The bound keeps clock latency on both sides: the
+# input delay counts from the mean register arrival, and a bound that ignored latency read
+# -315 ps once the top's tree was built (run r013).
 set_input_delay {*}$core_outside -max $other_budget [get_ports rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+set_max_delay $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_input_delay {*}$apb_outside -max $apb_budget [get_ports apb_presetn]
 set_input_delay {*}$apb_outside -min 0 [get_ports apb_presetn]
+set_max_delay $apb_period -from [get_ports apb_presetn]
 set_false_path -hold -from [get_ports apb_presetn]
 
 # Scan

@@ -14,6 +14,6 @@ Clock pin, ps        333.7   335.9   329.5   359.2   334.5   334.5   323.9   327
 With the banks' own 207 to 284 ps inside, their registers sit within about 60 ps of the top's. Repair after the tree
 stayed at -314.6 ps on the core reset's first synchronizer flop for 690 iterations and the run was stopped. The
 reset ports were bounded by ``set_max_delay -ignore_clock_latency`` while their input delay counts from the mean
-register arrival, so the bound saw the 672 ps of latency on the launch side only. Commit d4a04a8 removes the bound
-and times the reset pins like other inputs; a new run from placement (r014) carries it. Global routing was not
-reached.
+register arrival, so the bound saw the 672 ps of latency on the launch side only. The bound now keeps clock
+latency on both sides, since the sign-off command wants an asynchronous input with its hold check cut to carry a
+bound. Global routing was not reached.

@@ -82,7 +82,8 @@ Open, each in `signoff/pending` with its figure:
   on four 12.02 um channels; the floorplan now keeps them a grid step under 12 um, not yet placed again.
 - After the top's clock tree (run r013, registers at about 670 ps) the worst endpoint was the core reset's
   synchronizer at -315 ps, where a bound that ignored clock latency met an input delay counted from the mean
-  register arrival. The bound is removed (commit d4a04a8); the top's tree has not been built again with it.
+  register arrival. The bound now keeps clock latency on both sides; the top's tree has not been built again with
+  it.
 - The top's clock tree balances the banks as macros and puts the top's registers at about 670 ps, behind about 200
   delay buffers (runs r009 and r013). A trunk along the spine that reaches the banks early is not built yet.
 - The four-state simulation runs on a synthesized netlist, because Icarus cannot elaborate the RTL.
