@@ -554,11 +554,13 @@ Verification
 The top's testbench (``tb/hcs_tb.sv``) checks every response, egress beat and register read against the reference
 model in nine runs, which together take about 13 s. The bank is checked in place by the same testbench. Line and
 branch coverage are 100% at both levels. The sign-off command's mutation runs catch 28 of 30 drawn mutants at the
-top (17 of 20 control mutants) and 28 of 30 at the bank (18 of 20), in CI at commit cb3ae37.
+top (17 of 20 control mutants) and 28 of 30 at the bank (18 of 20), in CI at commit f6a5900.
 
-Two of the top's survivors broke the rule that keeps the last free staging entry for the oldest parked sending chain,
-and case ``staging_last_entry`` now catches both (egress stops for good without the rule). The other survivors
-cannot be seen at the ports, for these reasons:
+Two of the top's survivors break the rule that keeps the last free staging entry for the oldest parked sending
+chain. Case ``staging_last_entry`` was written for them: with each mutation applied by hand to a copy of the RTL,
+egress stops for good and the cases run fails. In the command's own mutation run in CI (commit f6a5900) both
+mutants still survive, so the case does not reach the chain arrangement that they need, and they remain open. The
+other survivors cannot be seen at the ports, for these reasons:
 
 .. list-table::
    :header-rows: 1

@@ -31,7 +31,8 @@ row (`runs/index.rst` gives each run's commit).
 | Load latency spread | 0 | 0 | testbench, latency |
 | Walk latency | at most 5 cycles | 5 | testbench, latency |
 | Line and branch coverage, both levels | at least 90% | 100% and 100% | signoff coverage |
-| Mutants caught, bank level | as the command sets | 93% and 90% (control) | r007 sign-off |
+| Mutants caught, top level | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | CI at f6a5900 |
+| Mutants caught, bank level | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | CI at f6a5900, r007 sign-off |
 | Bank cells (synthesis) | at most 63,000 | 14,099 | r007 |
 | Top cells (synthesis) | at most 48,000 | 78,543 (missed) | r009 |
 | Bank setup slack at SS, extracted | at least 0 | +10.6 ps | r007 after ECO |
@@ -55,7 +56,8 @@ Closed:
   of a proposed staging change that was not adopted) and the integration notes (`doc/integration.rst`).
 - The protocol models (`make model`), whose counterexamples run as testbench cases.
 - The RTL at full size (queue depth 3) and the testbench: nine runs, all passing from zero, random and all-ones
-  starts, with mutants above both bars and 100% line and branch coverage at both levels.
+  starts, with mutants above both bars and 100% line and branch coverage at both levels. Surviving mutants that
+  the ports cannot see are listed with their reasons.
 - The bank partition: routed, two timing ECO rounds on the routed database, GDS and its views, signed off with
   SIGNOFF PASS (run r007, figures in `runs/signoff.csv`).
 - The project's own checks: four-state simulation, scan shift simulation, flat timing across the levels, clock
@@ -76,6 +78,8 @@ Open, each in `signoff/pending` with its figure:
   tree after it is built (commit e3e203e), because balancing them as macros put the top's registers at 664 ps.
 - Not run: the top's routing, GDS and sign-off, flat timing with a routed top, the top's scan shift simulation on a
   final netlist, the top's IR drop with the bump feed points (`make top-power-sources` writes them), and RTL freeze.
+- Two surviving mutants of the walker's staging rule are not caught by the command's mutation run, although the case
+  written for them (`staging_last_entry`) catches the same mutations applied by hand (doc/plan.rst, Verification).
 - Ingress does not accept interleaved headers. The interface requires each header in one piece; the protocol model's
   interleaved case (`tests/cases/murphi_pool_exhaustion_interleaved.case`) stalls the RTL and is not in the cases run.
 - The top's floorplan and scan check (`make check-top-floorplan`, not in CI) fails on the run r012 placement only
