@@ -18,6 +18,7 @@ r009      top, clock tree (stopped)      f05a6cf     -98.2 ps     -30.2 ns   -12
 r010      top, probe, pins spread        f05a6cf+    -141.0 ps    -34.6 ns   -6.0 ps   107,130    not run not measured
 r012      top, clock tree (stopped)      9f83351     -79.9 ps     -25.1 ns   -8.6 ps   not run    not run not measured
 r013      top, clock tree (stopped)      18d6ae0     -314.6 ps    -156.0 ns  not run   not run    not run not measured
+r014      top, clock tree (repairing)    d4a04a8     -79.9 ps     -12.7 ns   -12.1 ps  not run    not run not measured
 ========= ============================== =========== ============ ========== ========= ========== ======= ===========
 
 Setup is at SS and hold at FF, with placement parasitics and ideal clocks until a clock tree is built (the top's

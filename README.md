@@ -42,7 +42,7 @@ row (`runs/index.rst` gives each run's commit).
 | Bank clock-pin slew at TT | at most 60 ps | pass (64.5 ps on 5 pins before the second ECO) | r007 |
 | Bank gate-level simulation, random starts | pass | pass | r007 |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS | r007 |
-| Top setup slack at SS, placed | within 5% of 941 ps | -98.2 ps (missed) | r009 |
+| Top setup slack at SS, placed | within 5% of 941 ps | -79.9 ps (missed) | r014 |
 | Top global-route overflow | 0 | 107,130 (missed) | r010 |
 | Utilization, both levels | 53% of final cells | 51.1% with the placed top (r012) and the routed bank | own script |
 | SLVT share | at most 28% | 6.0% | own script, r012 placement and r007 bank |
@@ -73,9 +73,9 @@ Open, each in `signoff/pending` with its figure:
 - The top is over its cell ceiling: 78,543 cells at synthesis against 48,000. Staging (40 entries of 271 bits) and the
   response crossbar are about three quarters of it. A change that would keep segment data in the banks' SRAMs was
   reviewed and not adopted: it needs five fixes, three in the bank, and saves only 11,000 to 15,000 cells.
-- The top misses setup after placement (-98.2 ps in run r009). The paths found since then were fixed in the RTL
-  (commits 1cd562b and 9f83351) but not yet placed again. The top's clock tree now hangs the banks on the register
-  tree after it is built (commit e3e203e), because balancing them as macros put the top's registers at 664 ps.
+- The top misses setup after placement by 79.9 ps (run r014, TNS -12.7 ns): scan inputs of the far banks timed
+  against the 470 ps port budget, and the core side responses into the transmit handler and the response muxes.
+  After its clock tree, repair started at -210 ps on the same scan inputs (run r014, left in repair).
 - Not run: the top's routing, GDS and sign-off, flat timing with a routed top, the top's scan shift simulation on a
   final netlist, the top's IR drop with the bump feed points (`make top-power-sources` writes them), and RTL freeze.
 - Two surviving mutants of the walker's staging rule are not caught by the command's mutation run, although the case
@@ -88,8 +88,9 @@ Open, each in `signoff/pending` with its figure:
   synchronizer at -315 ps, where a bound that ignored clock latency met an input delay counted from the mean
   register arrival. The bound now keeps clock latency on both sides; the top's tree has not been built again with
   it.
-- The top's clock tree balances the banks as macros and puts the top's registers at about 670 ps, behind about 200
-  delay buffers (runs r009 and r013). A trunk along the spine that reaches the banks early is not built yet.
+- The top's clock tree balances the banks as macros and puts the top's registers at 651 to 672 ps, behind about 200
+  delay buffers (runs r009, r013 and r014); hanging the banks on the register tree afterwards failed (run r012). A
+  trunk along the spine that reaches the banks early is not built yet.
 - The four-state simulation runs on a synthesized netlist, because Icarus cannot elaborate the RTL.
 
 ## Using the repository
