@@ -78,6 +78,12 @@ module hcs_egress_staging
   logic [ENTRY_INDEX_W-1:0] applied_end_next;
   logic direct;
 
+  // Registered segment write
+  logic stored_valid;
+  logic [ENTRY_INDEX_W-1:0] stored_entry;
+  logic [FIELDS_W-1:0] stored_fields;
+  logic stored_clk;
+
   // Count free entries
   // The count is a thermometer code (bit k set while more than k entries are free) that takes each step one cycle late, so the reservation drives two flops only.
   assign free_up = consume && !reserve;
@@ -139,6 +145,26 @@ module hcs_egress_staging
     applied_end_next <= end_link_next;
   end
 
+  // Register the segment write
+  // The entry clock gates take their enables from this register. Decoded from the walker's return register in the
+  // same cycle, the enables arrived 240 ps after the gates' clock, which runs ahead of the flops' by the depth of each
+  // gate's own tree (run r021, after the clock tree). The write reaches its entry one cycle later; it still follows
+  // the entry's reservation, which is applied one cycle after the walker's choice.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stored_valid <= 1'b0;
+    end else begin
+      stored_valid <= write_valid;
+    end
+  end
+
+  hcs_clock_gate u_stored_gate (.clk(clk), .enable(write_valid), .scan_en(scan_en), .gclk(stored_clk));
+
+  always_ff @(posedge stored_clk) begin
+    stored_entry <= write_entry;
+    stored_fields <= {write_data, write_count, write_last, write_err, write_thread};
+  end
+
   // Start the packer on a reserved entry of its own chain while it waits
   assign direct = applied_reserve && !pointer_valid && applied_sequence == packer_sequence;
 
@@ -178,8 +204,8 @@ module hcs_egress_staging
   logic write_next;
   logic write_current;
 
-  assign write_next = write_valid && write_entry == next_pointer;
-  assign write_current = write_valid && write_entry == pointer;
+  assign write_next = stored_valid && stored_entry == next_pointer;
+  assign write_current = stored_valid && stored_entry == pointer;
   assign next_filled = (filled[next_pointer] && !(applied_reserve && applied_entry == next_pointer)) || write_next;
 
   always_ff @(posedge clk) begin
@@ -224,7 +250,7 @@ module hcs_egress_staging
       linked <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (write_valid && write_entry == ENTRY_INDEX_W'(e)) begin
+        if (stored_valid && stored_entry == ENTRY_INDEX_W'(e)) begin
           filled[e] <= 1'b1;
         end
         if ((applied_link && !direct && applied_link_entry == ENTRY_INDEX_W'(e)) || (applied_end_link && applied_end_entry == ENTRY_INDEX_W'(e))) begin
@@ -257,7 +283,7 @@ module hcs_egress_staging
 
     hcs_clock_gate u_entry_gate (
       .clk    (clk),
-      .enable (write_valid && write_entry == ENTRY_INDEX_W'(e)),
+      .enable (stored_valid && stored_entry == ENTRY_INDEX_W'(e)),
       .scan_en(scan_en),
       .gclk   (entry_clk)
     );
@@ -265,7 +291,7 @@ module hcs_egress_staging
     logic [FIELDS_W-1:0] entry;
 
     always_ff @(posedge entry_clk) begin
-      entry <= {write_data, write_count, write_last, write_err, write_thread};
+      entry <= stored_fields;
     end
 
     assign fields[e] = entry;
