@@ -33,19 +33,21 @@ in the order below, spread evenly over the span given.
        ``eg_thread[6:0]``, ``eg_data[255:0]``, south to north
    * - Core cluster
      - North
-     - M7, every third track outside the M7 strap columns over the banks, centred on the die, about 370 um wide
+     - M5 and M7 in the five corridors beside and between the north banks (the side margins and the channels),
+       1 um from the banks, spread over every M7 track and every second M5 track
      - Port 0 to port 7 from west to east. Within a port: ``req_valid``, ``req_ready``, ``req_op``, ``req_seg``,
        ``req_lane``, ``req_be``, ``req_tag``, ``req_data``, ``rsp_valid``, ``rsp_tag``, ``rsp_perr``,
        ``rsp_data``
    * - Chip
      - South
-     - M7, every fourth track outside the M7 strap columns over the banks. Each bank's ``scan_in`` and ``scan_out``
-       bits under its column, the rest centred on the die
+     - M5 and M7 in the corridors beside and between the south banks. Each bank column's ``scan_in`` and
+       ``scan_out`` bits in the corridor beside it (outer columns in the side margins, inner columns in the outer
+       channels), the rest in the middle channel
      - ``scan_en``, the APB inputs, ``pclk``, ``apb_presetn``, ``clk``, ``rst_n``, the APB outputs, then the top's
        own ``scan_in`` and ``scan_out`` bits, west to east
 
-The core-port pins sit over the north row of banks. The banks route on M1 to M6 only, so M7 is free above them for
-these wires. The exact pin coordinates are in the top's DEF once the top is routed.
+No pin of the north or south edge stands over a bank, so no top wire has to cross one. The exact pin coordinates
+are in the top's DEF once the top is routed.
 
 Timing at the ports
 -------------------

@@ -99,8 +99,10 @@ Top level
        for the chain fields of the eight ``rd_`` buses. The segment data is gathered by two registers, one beside
        each half of the spine's banks, so only one 256-bit bus crosses the middle.
    * - Staging and packer
-     - 40 segment entries reserved at issue, one kept for the chain being sent. A 64-byte accumulator appends each
-       segment's counted bytes and sends 32-byte beats under egress credits.
+     - 40 segment entries reserved at issue, one kept for the chain being sent. Each returned segment passes a
+       write register before its entry, so the entries' clock-gate enables are decoded from a register (run r021
+       missed them by 240 ps when they were decoded from the walker's return register). A 64-byte accumulator
+       appends each segment's counted bytes and sends 32-byte beats under egress credits.
    * - Registers and APB bridge
      - Registers in the core domain. The bridge's APB side runs on ``pclk`` and talks to the core side by a
        four-phase handshake through two-flop synchronizers.
@@ -203,7 +205,7 @@ from the synthesized cell area at RTL freeze and then fixed.
 
 ::
 
-              north edge: cp0 to cp7 on M7, over the middle of the north row
+        north edge: cp0 to cp7 on M5 and M7, in the margins and channels beside the banks
     +----------+----------+----------+----------+
     | u_bank0  | u_bank1  | u_bank2  | u_bank3  |   R0, pins on the south edge
     +----------+----------+----------+----------+
@@ -211,7 +213,7 @@ from the synthesized cell area at RTL freeze and then fixed.
     +----------+----------+----------+----------+
     | u_bank4  | u_bank5  | u_bank6  | u_bank7  |   MX, pins on the north edge
     +----------+----------+----------+----------+
-              south edge: APB, scan, resets and clocks on M7
+        south edge: APB, scan, resets and clocks on M5 and M7, in the margins and channels
 
 The banks sit in two rows of four, flush with the north and south core edges. The south row is mirrored (MX) so
 that every bank's pin edge faces the spine. Four banks of 88 um leave 20 um of the 372 um width, which gives channels
@@ -241,14 +243,19 @@ Pins:
 
 * Ingress (299 pins) on the west edge and egress (274 pins) on the east edge, within the spine's height, on M4 and
   M6. The 49 um edge offers about 1,780 tracks on those layers.
-* Core ports (8 x 171 = 1,368 pins) on the north edge on M7, over the middle of the north row, on every third M7
-  track outside the columns of the M7 supply straps over the banks (about 370 um).
-* Each bank's scan inputs and outputs on the south edge on M7 under its column, and APB, the top's own scan pins,
-  resets and clocks in the middle of the south edge, every fourth M7 track outside the strap columns.
+* Core ports (8 x 171 = 1,368 pins) on the north edge, spread over the five corridors where no bank lies: the two
+  side margins (about 24.8 um each) and the three channels (about 11.8 um each). Each corridor keeps 1 um from the
+  banks and offers every M7 track and every second M5 track, outside windows of 0.5 um at the spine's M5 straps and
+  the via stacks above them.
+* On the south edge, in the same way: the scan inputs and outputs of the west column's banks in the west margin, of
+  the second column in the first channel, of the third column in the last channel and of the east column in the east
+  margin; APB, the top's own scan pins, resets and clocks in the middle channel.
 
 Layers: the banks route on M1 to M6 and bring their supplies out on M6. The top routes signals on M1 to M7 and
-carries power on M8 and M9, with short M7 straps to the banks' M6. M7 runs north-south, so over the banks the top
-can only cross them.
+carries power on M8 and M9, with short M7 straps to the banks' M6. No top wire needs to cross a bank: the pins of the
+north and south edges stand beside the banks, not over them. Over a bank, whose abstract obstructs M1 to M6, the
+global router gives M7 almost no capacity, so wires from pins over the north row overflowed there (finding R10,
+run r021).
 
 Spine wires
 ~~~~~~~~~~~

@@ -78,7 +78,7 @@ if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7}} {
 }
 set spine_bottom [$core yMin]
 set spine_top [$core yMax]
-set north_span {}
+set bank_spans {}
 set channel_boxes {}
 foreach {first orient edge} {0 R0 north 4 MX south} {
   set previous ""
@@ -101,9 +101,9 @@ foreach {first orient edge} {0 R0 north 4 MX south} {
     if {$edge eq "south" && [$box yMin] != [$core yMin]} {
       fail "banks: $name is not flush with the south core edge"
     }
+    lappend bank_spans [list [$box xMin] [$box xMax]]
     if {$edge eq "north"} {
       set spine_top [expr {min($spine_top, [$box yMin])}]
-      lappend north_span [$box xMin] [$box xMax]
     } else {
       set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
     }
@@ -137,8 +137,8 @@ foreach inst [$block getInsts] {
 }
 
 # Check the pin sides and layers
-set north_left [tcl::mathfunc::min {*}$north_span]
-set north_right [tcl::mathfunc::max {*}$north_span]
+# North and south pins stand in the corridors beside and between the banks, never over a bank,
+# whose M7 the global router leaves without room.
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -158,9 +158,9 @@ foreach bterm [$block getBTerms] {
   } elseif {[string match eg_* $name]} {
     set want {east {M4 M6}}
   } elseif {[string match cp* $name]} {
-    set want {north M7}
+    set want {north {M5 M7}}
   } else {
-    set want {south M7}
+    set want {south {M5 M7}}
   }
   lassign $want side layers
   set where [expr {[$box xMin] <= [$die xMin] ? "west" :
@@ -171,8 +171,13 @@ foreach bterm [$block getBTerms] {
     fail "pins: $name on the $where edge on $layer, not the $side edge on $layers"
   } elseif {$side in {west east} && ($y < $spine_bottom || $y > $spine_top)} {
     fail "pins: $name lies outside the spine's height"
-  } elseif {$side eq "north" && ($x < $north_left || $x > $north_right)} {
-    fail "pins: $name lies outside the north row"
+  } elseif {$side in {north south}} {
+    foreach span $bank_spans {
+      if {[$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1]} {
+        fail "pins: $name lies over a bank"
+        break
+      }
+    }
   }
 }
 

@@ -114,6 +114,34 @@ if {[info exists ::env(SCAN_DOMAIN_CHAINS)] && $::env(SCAN_DOMAIN_CHAINS) ne ""}
   }
 }
 
+# Keep the flops of one clock gate together
+# With SCAN_GROUP_BY_GATE = 1, a strip's flops keep their location order within each clock gate,
+# and the gates follow each other in the order of their first flop, so a chain crosses from one
+# gated branch of the tree to another once per gate rather than at every other link. A scan link
+# between two branches carries their skew as hold to repair: ordered by location alone, the top
+# took 12,057 hold buffers, nearly all on such links (run r020).
+set group_by_gate [expr {[info exists ::env(SCAN_GROUP_BY_GATE)] && $::env(SCAN_GROUP_BY_GATE)}]
+
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [driver_of $net]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return ""
+}
+
+proc gate_order {flops} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [clock_gate_of $flop] $flop
+  }
+  return [concat {*}[dict values $groups]]
+}
+
 # Order each chain by location
 # A domain is cut into strips of equal flop count from west to east. Each chain runs north
 # up the west half of its strip and back south down the east half, so it starts and ends
@@ -132,7 +160,11 @@ dict for {root flops} $domains {
     set east [lrange $members $half end]
     set north [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $west]
     set south [lsort -decreasing -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $east]
-    lappend chains [list $root [concat $north $south]]
+    set ordered [concat $north $south]
+    if {$group_by_gate} {
+      set ordered [gate_order $ordered]
+    }
+    lappend chains [list $root $ordered]
   }
 }
 

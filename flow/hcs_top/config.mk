@@ -96,6 +96,8 @@ export SCAN_CHAINS = 41
 export SCAN_MAX_LENGTH = 650
 export SCAN_FIRST_PORT = 64
 export SCAN_DOMAIN_CHAINS = clk 40 pclk 1
+# Chains keep each clock gate's flops together (scan_stitch.tcl says why).
+export SCAN_GROUP_BY_GATE = 1
 export POST_GLOBAL_PLACE_TCL ?= $(TOP_FLOW)/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/common/place_checks.tcl
 # The north and south pins sit over the bank rows, which have no placement rows, so their port

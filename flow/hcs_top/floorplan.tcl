@@ -225,7 +225,7 @@ proc buses {block bases} {
 # Slots are every step-th track of each layer between low and high, merged by position, so
 # neighbouring pins alternate between layers. Slots inside a keep-out window are skipped.
 proc edge_slots {layers step low high {windows {}}} {
-  set tracks {M4 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}}
+  set tracks {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}}
   set slots {}
   foreach layer $layers {
     lassign [dict get $tracks $layer] offset pitch
@@ -246,16 +246,6 @@ proc edge_slots {layers step low high {windows {}}} {
   return [lsort -real -index 0 $slots]
 }
 
-# Widen a span about its centre until it holds enough slots
-proc centred_slots {layers step centre count windows} {
-  set half [expr {$count * $step * 0.064 / 2.0}]
-  while {[llength [set slots [edge_slots $layers $step [expr {$centre - $half}] [expr {$centre + $half}] \
-      $windows]]] < $count} {
-    set half [expr {$half + $step * 0.064}]
-  }
-  return $slots
-}
-
 # Spread pins over the slots of one edge
 proc place_edge {pins edge slots} {
   set die [[ord::get_db_block] getDieArea]
@@ -264,7 +254,7 @@ proc place_edge {pins edge slots} {
   if {$pin_count > $slot_count} {
     error "floorplan: $pin_count pins for $slot_count slots on the $edge edge"
   }
-  set sizes {M4 {0.192 0.024} M6 {0.192 0.032} M7 {0.032 0.192}}
+  set sizes {M4 {0.192 0.024} M5 {0.024 0.192} M6 {0.192 0.032} M7 {0.032 0.192}}
   for {set index 0} {$index < $pin_count} {incr index} {
     set slot [lindex $slots [expr {int(double($index) * ($slot_count - 1) / max(1, $pin_count - 1))}]]
     lassign $slot position layer
@@ -281,21 +271,41 @@ proc place_edge {pins edge slots} {
     [lindex $slots 0 0] [lindex $slots end 0]]
 }
 
-# Keep M7 pins clear of the straps over the banks
-# The grid's M7 straps over each bank leave the global router no vertical capacity in the gcells
-# they cross, and a pin wire that comes down such a column overflows all the way over the bank
-# (7,800 gcells over the north row in run r020). Each window spans a strap and about one gcell
-# (0.6 um) on either side.
-set strap_width $::env(TOP_BANK_STRAP_WIDTH)
-set strap_step [expr {$::env(TOP_BANK_STRAP_PITCH) / 2.0}]
-set strap_keepout [expr {$strap_width / 2.0 + 0.6}]
-set strap_windows {}
+# Corridors beside and between the banks
+# The global router leaves no room on M7 over a bank: its abstract blocks M6 there, and the router
+# then treats M7 as a layer for the fat vias down to M6, which takes most of its capacity away.
+# Core-port wires that crossed the north row on M7 overflowed over all of it (run r021), so the
+# north and south pins sit only where no bank lies: the side margins and the channels. In each
+# corridor a pin keeps 1 um from a bank, and keeps clear of the spine's M5 straps and the via
+# stacks that rise from them to M8.
+set corridor_keepout 1.0
+set columns {}
 foreach inst $banks {
-  set bank_left [microns [[$inst getBBox] xMin]]
-  for {set centre [expr {$bank_left + $::env(TOP_BANK_STRAP_OFFSET)}]} {$centre < $bank_left + $bank_width} \
-      {set centre [expr {$centre + $strap_step}]} {
-    lappend strap_windows [list [expr {$centre - $strap_keepout}] [expr {$centre + $strap_keepout}]]
+  if {[$inst getOrient] eq "R0"} {
+    lappend columns [list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]]]
   }
+}
+set columns [lsort -real -index 0 $columns]
+set corridors {}
+set left 0.0
+foreach column $columns {
+  lappend corridors [list [expr {$left + $corridor_keepout}] [expr {[lindex $column 0] - $corridor_keepout}]]
+  set left [lindex $column 1]
+}
+lappend corridors [list [expr {$left + $corridor_keepout}] [expr {$die_width - $corridor_keepout}]]
+set strap_windows {}
+for {set centre 1.26} {$centre < $die_width} {set centre [expr {$centre + 2.7}]} {
+  lappend strap_windows [list [expr {$centre - 0.25}] [expr {$centre + 0.25}]]
+}
+
+# List the slots of some corridors: every M7 track and every second M5 track
+proc corridor_slots {corridors windows} {
+  set slots {}
+  foreach corridor $corridors {
+    lassign $corridor low high
+    lappend slots {*}[edge_slots {M7} 1 $low $high $windows] {*}[edge_slots {M5} 2 $low $high $windows]
+  }
+  return [lsort -real -index 0 $slots]
 }
 
 # Place the ingress and egress pins within the spine
@@ -307,9 +317,8 @@ set egress [buses $block {eg_valid eg_credit eg_reset eg_last eg_err eg_bytes eg
 place_edge $egress east [edge_slots {M4 M6} 2 [expr {$spine_bottom + $edge_keepout}] \
   [expr {$spine_top - $edge_keepout}]]
 
-# Place the core port pins over the middle of the north row
-# Each port's pins stay together, ports in order from west to east, on every third M7 track
-# outside the strap windows. Their wires cross the north row of banks on M7 alone.
+# Place the core port pins in the north corridors
+# Each port's pins stay together, ports in order from west to east, spread over all five corridors.
 set core_pins {}
 for {set port 0} {$port < 8} {incr port} {
   foreach field {req_valid req_ready req_op req_seg req_lane req_be req_tag req_data
@@ -317,13 +326,13 @@ for {set port 0} {$port < 8} {incr port} {
     lappend core_pins {*}[bus $block cp${port}_$field]
   }
 }
-set middle [expr {$die_width / 2.0}]
-place_edge $core_pins north [centred_slots {M7} 3 $middle [llength $core_pins] $strap_windows]
+place_edge $core_pins north [corridor_slots $corridors $strap_windows]
 
-# Place each bank column's scan pins below it
+# Place each bank column's scan pins in the south corridor beside it
 # A bank's chains run only between its own pins and the scan ports, so their pins sit on the
-# south edge under the bank's column. From the middle of the edge, the far banks' scan inputs
-# missed the functional input budget by up to 250 ps after the clock tree (run r014).
+# south edge next to the bank's column: the outer columns in the side margins, the inner ones in
+# the outer channels. From the middle of the edge, the far banks' scan inputs missed the
+# functional input budget by up to 250 ps after the clock tree (run r014).
 set scan_inputs [bus $block scan_in]
 set scan_outputs [bus $block scan_out]
 set south_count 0
@@ -333,17 +342,17 @@ for {set column 0} {$column < 4} {incr column} {
     lappend column_pins {*}[lrange $scan_inputs [expr {8 * $bank}] [expr {8 * $bank + 7}]]
     lappend column_pins {*}[lrange $scan_outputs [expr {8 * $bank}] [expr {8 * $bank + 7}]]
   }
-  set centre [expr {$row_left + $column * ($bank_width + $channel) + $bank_width / 2.0}]
-  place_edge $column_pins south [centred_slots {M7} 4 $centre [llength $column_pins] $strap_windows]
+  set corridor [lindex $corridors [lindex {0 1 3 4} $column]]
+  place_edge $column_pins south [corridor_slots [list $corridor] $strap_windows]
   incr south_count [llength $column_pins]
 }
 
-# Place APB, clock, reset and the top's own scan pins in the middle of the south edge
+# Place APB, clock, reset and the top's own scan pins in the middle channel of the south edge
 # The clocks and resets sit below the spine's centre where the trees start.
 set south_pins [buses $block {scan_en apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata
                               pclk apb_presetn clk rst_n apb_prdata apb_pready apb_pslverr}]
 lappend south_pins {*}[lrange $scan_inputs 64 end] {*}[lrange $scan_outputs 64 end]
-place_edge $south_pins south [centred_slots {M7} 4 $middle [llength $south_pins] $strap_windows]
+place_edge $south_pins south [corridor_slots [list [lindex $corridors 2]] $strap_windows]
 incr south_count [llength $south_pins]
 
 if {$south_count + [llength $core_pins] + [llength $ingress] + [llength $egress] != [llength [$block getBTerms]]} {
