@@ -87,6 +87,14 @@ export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL = $(TOP_FLOW)/hcs_top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/hcs_top/global_route.tcl
 
+# Global route
+# Thirty passes as in the flow's default, but the run goes on to detailed routing with whatever
+# overflow is left, so that every later class of violation shows; the overflow is recorded with
+# the run. Repair after global route is skipped in this first pass: the tree stage has already
+# repaired setup and hold, and the incremental repair would rerun for every net it touches.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Placement and scan
 # The top's own chains take scan ports 64 to 104: forty on clk, then one on pclk.
 export PLACE_DENSITY_LB_ADDON = 0.15
