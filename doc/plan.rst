@@ -74,7 +74,10 @@ Top level
      - Function
    * - Port fronts (8)
      - Input register, two-entry skid buffer and ``cpN_req_ready`` as a register. Per-bank credit counters of
-       ``QUEUE_DEPTH``. Each port drives one request bus along the spine with a valid bit per bank.
+       ``QUEUE_DEPTH``. Each port drives one request bus along the spine with a valid bit per bank. The skid
+       entries' clock gates open on the registered ready, not on the accept, so that no core pin reaches a
+       clock-gate enable (run r022 missed them by 100 to 180 ps after the clock tree); an entry that loads without
+       an accept stays invalid.
    * - Allocator
      - A queue of 4 free indices per bank, filled by the banks' pushes. One pop per cycle for the ingress writer
        (a registered offer) and one for a core allocate, from different banks, round-robin over non-empty queues.

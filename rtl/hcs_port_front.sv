@@ -157,14 +157,12 @@ module hcs_port_front
   logic shift;
   logic remain_one;
   logic remain_none;
-  logic head_load;
   logic second_load;
   logic second_valid_next;
 
   assign shift = pop && second_valid;
   assign remain_one = head_valid && (second_valid == pop);
   assign remain_none = !head_valid || (pop && !second_valid);
-  assign head_load = shift || (accept && remain_none);
   assign second_load = accept && remain_one;
   assign second_valid_next = (second_valid && !pop) || second_load;
 
@@ -186,8 +184,19 @@ module hcs_port_front
   logic head_clk;
   logic second_clk;
 
-  hcs_clock_gate u_head_gate (.clk(clk), .enable(head_load), .scan_en(scan_en), .gclk(head_clk));
-  hcs_clock_gate u_second_gate (.clk(clk), .enable(second_load), .scan_en(scan_en), .gclk(second_clk));
+  // Clock the skid entries whenever they could accept
+  // The gates take req_ready, a register, in place of the accept, so the core's req_valid pin
+  // reaches no clock-gate enable. From an input that arrives 470 ps into the cycle, the enables
+  // missed the gates' early clock by 100 to 180 ps after the top's clock tree (run r022). An
+  // entry that loads without an accept holds no request, and its flags keep it invalid.
+  logic head_gate_enable;
+  logic second_gate_enable;
+
+  assign head_gate_enable = shift || (req_ready && remain_none);
+  assign second_gate_enable = req_ready && remain_one;
+
+  hcs_clock_gate u_head_gate (.clk(clk), .enable(head_gate_enable), .scan_en(scan_en), .gclk(head_clk));
+  hcs_clock_gate u_second_gate (.clk(clk), .enable(second_gate_enable), .scan_en(scan_en), .gclk(second_clk));
 
   always_ff @(posedge head_clk) begin
     head <= shift ? second : incoming;

@@ -328,32 +328,36 @@ for {set port 0} {$port < 8} {incr port} {
 }
 place_edge $core_pins north [corridor_slots $corridors $strap_windows]
 
-# Place each bank column's scan pins in the south corridor beside it
-# A bank's chains run only between its own pins and the scan ports, so their pins sit on the
-# south edge next to the bank's column: the outer columns in the side margins, the inner ones in
-# the outer channels. From the middle of the edge, the far banks' scan inputs missed the
-# functional input budget by up to 250 ps after the clock tree (run r014).
+# Place the south pins, corridor by corridor
+# A bank's chains run only between its own pins and the scan ports. The bank's scan pins sit at
+# the east end of its pin edge, so each column's scan ports stand in the corridor east of it.
+# From the west margin, bank 0's scan_in[1] missed the functional input budget by 80 ps after
+# the clock tree (run r022); from the middle of the edge, the far banks' missed by up to 250 ps
+# (run r014). APB, clocks and resets sit in the middle channel, below the spine's centre where
+# the trees start, and the top's own chains, which run in strips from west to east, have their
+# ports in the side margins: the western half's in the west, the eastern half's in the east.
 set scan_inputs [bus $block scan_in]
 set scan_outputs [bus $block scan_out]
-set south_count 0
+set south_pins [dict create 0 {} 1 {} 2 {} 3 {} 4 {}]
 for {set column 0} {$column < 4} {incr column} {
-  set column_pins {}
   foreach bank [list $column [expr {$column + 4}]] {
-    lappend column_pins {*}[lrange $scan_inputs [expr {8 * $bank}] [expr {8 * $bank + 7}]]
-    lappend column_pins {*}[lrange $scan_outputs [expr {8 * $bank}] [expr {8 * $bank + 7}]]
+    dict lappend south_pins [expr {$column + 1}] {*}[lrange $scan_inputs [expr {8 * $bank}] [expr {8 * $bank + 7}]]
+    dict lappend south_pins [expr {$column + 1}] {*}[lrange $scan_outputs [expr {8 * $bank}] [expr {8 * $bank + 7}]]
   }
-  set corridor [lindex $corridors [lindex {0 1 3 4} $column]]
-  place_edge $column_pins south [corridor_slots [list $corridor] $strap_windows]
-  incr south_count [llength $column_pins]
 }
-
-# Place APB, clock, reset and the top's own scan pins in the middle channel of the south edge
-# The clocks and resets sit below the spine's centre where the trees start.
-set south_pins [buses $block {scan_en apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata
-                              pclk apb_presetn clk rst_n apb_prdata apb_pready apb_pslverr}]
-lappend south_pins {*}[lrange $scan_inputs 64 end] {*}[lrange $scan_outputs 64 end]
-place_edge $south_pins south [corridor_slots [list [lindex $corridors 2]] $strap_windows]
-incr south_count [llength $south_pins]
+dict lappend south_pins 2 {*}[buses $block {scan_en apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata
+                                            pclk apb_presetn clk rst_n apb_prdata apb_pready apb_pslverr}]
+set apb_chain [expr {[llength $scan_inputs] - 1}]
+dict lappend south_pins 2 [lindex $scan_inputs $apb_chain] [lindex $scan_outputs $apb_chain]
+set half [expr {64 + ($apb_chain - 64) / 2}]
+dict lappend south_pins 0 {*}[lrange $scan_inputs 64 [expr {$half - 1}]] {*}[lrange $scan_outputs 64 [expr {$half - 1}]]
+dict lappend south_pins 4 {*}[lrange $scan_inputs $half [expr {$apb_chain - 1}]] \
+  {*}[lrange $scan_outputs $half [expr {$apb_chain - 1}]]
+set south_count 0
+dict for {index pins} $south_pins {
+  place_edge $pins south [corridor_slots [list [lindex $corridors $index]] $strap_windows]
+  incr south_count [llength $pins]
+}
 
 if {$south_count + [llength $core_pins] + [llength $ingress] + [llength $egress] != [llength [$block getBTerms]]} {
   error "floorplan: [llength [$block getBTerms]] ports, but only some have an edge"
