@@ -105,8 +105,11 @@ Packet header context store: plan, section Protocol models.
        and the core-port pins spread (r010), all failing. The outline
        is now sized for the final cells of both levels, which gives a 75 um spine (r009 and later). With the pins
        clear of the M7 strap columns over the banks, global route after the tree still overflows over the north row
-       of banks and by about a track a gcell in the spine (r021). Over the banks the global router takes nearly all
-       of M7 because of the bank abstract's M6 obstruction (r021). The finding stands and is not fixed.
+       of banks and by about a track a gcell in the spine (r021). Over the banks the global router gives M7 almost
+       no capacity because of the bank abstract's M6 obstruction (r021), so the edge pins now stand beside the
+       banks, and after the tree the north row's overflow fell from 9,066 to 830 after ten passes (r022d). The
+       spine still overflows after the tree (11,767 after ten of thirty passes, r022d): about 3,400 nets cross
+       its busiest cut against about 4,100 east-west tracks (r022). The finding stands and is not fixed.
    * - Same-row read and write
      - A load of lane 2 of segment 0x123 from port 1 and a store to lane 0 of the same segment from port 4 are
        granted in the same cycle. The SRAM returns every bit of a row written on the same edge inverted, so the

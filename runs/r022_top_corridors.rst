@@ -1,0 +1,155 @@
+Run r022: the top with its edge pins beside the banks
+=====================================================
+
+Run r022 builds the top with ``make`` from commit 4fc3ce3 against the signed-off bank of run r020 and its views.
+Two changes since run r021 go into it:
+
+* The staging entries' clock-gate enables come from a write register (commit fb4b3a6). In run r021, after the
+  clock tree, they were the worst paths at -239.6 ps.
+* The north pins (the eight core ports) and the south pins (scan, APB, clocks and resets) stand only in the five
+  corridors where no bank lies: the two side margins and the three channels (commit 4fc3ce3). The scan chains keep
+  each clock gate's flops together.
+
+Why the pins moved
+------------------
+
+Fresh sessions read the r021 placement as a DEF with edited copies of the bank abstract and ran ten global-route
+passes (4 to 10 minutes each). They show where the router's capacity over the banks goes:
+
+* With the bank's real M6 shapes as the abstract's M6 obstruction (M1 to M5 still covering the whole bank), the
+  router's M7 resources fell from 2,587,431 to 1,515,753, and the congestion report after five passes summed to
+  18,253, most of it over the north row. The real shapes cover 83% of the bank's area on M6, so the top could not
+  cross the banks on M6 either.
+* With the M6 obstruction cut into columns (7.8 um obstructed, 3 um free) the sum after five passes was 1,988. Such
+  an abstract would need a bank whose M6 signals keep out of the gaps, and the bank rebuilt and signed off again.
+* With the pins moved into the corridors and the abstract unchanged, the north row's overflow after five passes
+  was 4 (11,228 with the pins over the banks in run r021). The 8,703 that remained over the south row came from the
+  south pins, still over the south banks in that test.
+
+So no wire of the top has to cross a bank any more, and the bank is unchanged.
+
+Placement
+---------
+
+From the r022 floorplan log:
+
+.. code-block:: text
+
+   Top outline derivation
+     top cells (synthesized)       12594.3 um2 (78698 cells)
+     core                          467.964 x 211.680 um (99058.6 um2)
+     spine                          75.600 um (y 69.120 to 144.720)
+     north edge: 1368 pins in 1582 slots from 1.552 to 469.116 um
+     south edge:   32 pins in  483 slots from 1.552 to 24.016 um
+     south edge:   32 pins in  207 slots from 122.192 to 132.048 um
+     south edge:   32 pins in  205 slots from 338.064 to 347.868 um
+     south edge:   32 pins in  485 slots from 446.032 to 469.116 um
+     south edge:  168 pins in  202 slots from 230.220 to 239.888 um
+
+The floorplan and scan check passes (``make check-top-floorplan``). Its new pin rule (north and south pins on M5 or
+M7, none over a bank) was seen to fail on the r021 placement, whose edge pins stood over the banks: it reported
+1,433 pins with ``lies over a bank`` and exited with an error. The placed top has WNS -50.3 ps and TNS
+-2.80 ns at SS (r021: -48.3 ps and -0.17 ns). The worst path runs from the packer's slot register to its credit
+flag through 280 ps of buffered wire; port 7's front, now fed from the east margin, has the next ones (-38.6 ps).
+
+Global route of the placement (``CONGESTION_ITERATIONS=10 make top-congestion``), sums of overflow over the
+overflowing gcells by band:
+
+====================== ========== ========== ========== ========== ========== ========== ==========
+Run, after             North, H   North, V   Spine, H   Spine, V   South, H   South, V   Sum
+====================== ========== ========== ========== ========== ========== ========== ==========
+r021, 5 passes         2,136      9,092      7,344      89         442        2,291      21,394
+r021, 10 passes        7,193      1,873      4,979      51         97         62         14,255
+r022, 5 passes         1,016      119        8,839      14         2,352      316        12,656
+r022, 10 passes        22         3          3,361      34         75         51         3,546
+====================== ========== ========== ========== ========== ========== ========== ==========
+
+After ten passes the router's own total overflow was 3,302 (M6 1,331, M4 1,018, M2 867). What remains lies in
+the spine, most of it between x = 120 and 200 um, west of the middle, where the port fronts and the crossbar meet
+the banks' request and read buses. The map is ``runs/images/top_congestion_r022.png``.
+
+Clock tree
+----------
+
+The tree is the same in every variant below (``4_1_cts``): the eight banks' clock pins at 295.9 to 318.5 ps and the
+top's 24,318 registers at 630.9 ps on average, at SS. Before any repair the worst setup path is a core-port input
+into a port front's skid clock gate (``cp7_req_valid`` to ``g_front[7].u_second_gate``, -178.8 ps): the input
+arrives 470 ps into the cycle and the gate's clock runs 215 ps ahead of the registers. The staging gates, worst in
+run r021 at -239.6 ps, no longer show among the worst paths. 1,063 endpoints failed setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Variant
+     - Repair after the tree
+     - Outcome
+   * - r022
+     - Setup on every failing endpoint, 8 threads
+     - Stopped after 85 minutes of setup repair at 760 moves: WNS -79.7 ps (bank 0's ``scan_in[1]``), end TNS
+       from -32.6 to -11.5 ns
+   * - r022b
+     - Setup on the worst 10% (TNS_END_PERCENT = 10), then hold, 6 threads
+     - Stopped after 90 minutes, still in setup repair at 500 moves: WNS -79.7 ps, end TNS -12.7 ns
+   * - r022c
+     - Setup on the worst endpoint only (TNS_END_PERCENT = 0), 8 threads
+     - Stopped after 10 minutes; the same moves as r022
+   * - r022d
+     - None (TOP_CTS_REPAIR = 0), 8 threads
+     - Tree only, 4.5 minutes; global route below
+
+Setup repair moved about ten cells a minute at this size, so a repaired top could not reach detailed routing in
+this session. Run r022d took the unrepaired tree on to global routing (commit 0225d8b: thirty passes, going on with
+what overflow is left, no repair after global route), to reach detailed routing and the whole sign-off sooner.
+
+Bank 0's ``scan_in[1]`` pin lies at the east end of the bank's pin edge, about 100 um from the west margin where
+run r022 put its scan port. The next placement puts each column's scan ports in the corridor east of it. The port
+fronts' skid gates now open on the registered ready instead of the accept, so that no core pin reaches a clock-gate
+enable.
+
+Global route after the tree (r022d)
+-----------------------------------
+
+Sums of overflow over the overflowing gcells, by band:
+
+====================== ========== ========== ========== ========== ========== ========== ==========
+After                  North, H   North, V   Spine, H   Spine, V   South, H   South, V   Sum
+====================== ========== ========== ========== ========== ========== ========== ==========
+5 passes               1,985      383        12,176     10         3,925      575        19,054
+10 passes              739        91         9,925      82         755        175        11,767
+====================== ========== ========== ========== ========== ========== ========== ==========
+
+The tree adds about half as much overflow again to the placement's (12,656 after five passes there). The banks'
+and corridors' bands have no overflow of their own: their horizontal overflow lies in gcells of zero capacity just
+inside the banks next to the spine, where the router spills spine wires it has no room for. Passes slowed from
+about 2 to about 10 minutes each once past the fifth, so thirty passes would take about four hours. The run was
+left going to show where the overflow ends; it gave no routed database in this session.
+
+Wires across the spine
+~~~~~~~~~~~~~~~~~~~~~~
+
+A script over the r022 placement counted the nets whose pins lie on both sides of a north-south cut through the
+spine (a lower bound on the wires that cross it, since a route can cross more than once):
+
+========== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+Cut (um)   60     100    130    160    190    235    270    300    340    380    420
+Nets       1,258  2,494  3,366  3,423  3,100  2,816  2,715  2,725  3,007  2,348  1,922
+========== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+
+At x = 160 um, 2,858 of the 3,423 nets are buffered or synthesized nets without a bus name, 256 are bank read
+data (``rd_``), 117 bank requests (``rq_``) and about 100 crossbar nets. The spine's 75.6 um offer about 4,100
+east-west tracks on M2, M4 and M6 after the router's reserves, so the busiest cut needs about 85% of them before
+any detour, and the clock tree's wires come on top. The spine's height follows from 53% utilization at 2.2:1, which
+the requirements fix, so the fix has to come from fewer or shorter wires across the cut. Finding R10 stays open.
+
+Run r023: the next placement
+----------------------------
+
+Run r023 placed the top from commit 9b4146d, with the port fronts' gates on the registered ready and each bank
+column's scan ports in the corridor east of it, for the next session to take on. Its synthesis gave 78,308 cells and
+its floorplan and scan check passes, but placed setup is worse: WNS -169.5 ps, TNS -3.68 ns at SS (r022: -50.3 ps).
+The worst paths run from port 7's allocate grant register to the transmit handler (-169.5 to -130.1 ps), then a
+response output of port 2 (``cp2_rsp_data[54]``, -122.5 ps). With the core ports' pins spread over the whole north
+edge, from the west margin to the east margin, logic that gathers from all eight ports spans the die; in r021 the
+pins spanned 104 to 366 um. That is the price of the corridors, and the next placement has to weigh it against the
+congestion over the banks.
