@@ -153,3 +153,11 @@ response output of port 2 (``cp2_rsp_data[54]``, -122.5 ps). With the core ports
 edge, from the west margin to the east margin, logic that gathers from all eight ports spans the die; in r021 the
 pins spanned 104 to 366 um. That is the price of the corridors, and the next placement has to weigh it against the
 congestion over the banks.
+
+The r023 placement's tree alone (a copy, r023t, with TOP_CTS_REPAIR = 0) puts the top's registers at 668.3 ps on
+average and the banks' clock pins at 314.4 to 339.0 ps. Before repair the worst setup paths are port 7's allocate
+grant into the transmit handler (-267.7 ps) and, at -199.2 ps, the head skid gate of port 0's front. That gate no
+longer sees the core's ``req_valid``, but its enable still waits for the pop, which runs from the front's bypass
+select through the head's decode and credit check (about 780 ps of logic and wire) into a gate whose clock comes
+191 ps before the registers'. Taking the pop out of the gate's enable (a hold path on the skid entries' data instead
+of the gate) is the next RTL step for this path.

@@ -60,10 +60,10 @@ Closed:
   survives, a bank read enable held on, cannot be seen at the ports and is listed with its reason.
 - The core side loop (allocate and transmit grants) and the crossbar's cross-port path are registered in the RTL
   (commits a906587 and dd0ba6e); placed top WNS went from -90.9 ps (run r015) to -48.3 ps (run r021).
-- The two clock-gate enables that failed after the tree are fixed in the RTL: the staging entries' enables come
-  from a write register (commit fb4b3a6; -239.6 ps in run r021, no longer among the worst paths after the tree in
-  r022), and the port fronts' skid gates open on the registered ready, so no core pin reaches a gate (commit
-  9b4146d, for -178.8 ps in run r022d; not yet through a clock tree).
+- The staging entries' clock-gate enables come from a write register (commit fb4b3a6; -239.6 ps in run r021, no
+  longer among the worst paths after the tree in r022), and no core pin reaches a clock-gate enable: the port
+  fronts' skid gates open on the registered ready (commit 9b4146d, for -178.8 ps from ``cp7_req_valid`` in run
+  r022d).
 - The global route over the banks: the north and south pins stand in the side margins and channels, since the
   router gives M7 almost no capacity over a bank (commit 4fc3ce3). After the tree and ten passes, the north row's
   overflow went from 9,066 (run r021) to 830 (run r022d), all of it spill from the spine.
@@ -87,7 +87,10 @@ Open, each in `signoff/pending` with its figure:
 - Setup repair after the top's tree is slow at this size: 85 minutes moved about 760 cells and left WNS at -79.7 ps
   and end-point TNS at -11.5 ns, unfinished (run r022).
 - With the core ports spread from the west margin to the east margin, logic that gathers from all ports spans the
-  die: placed WNS is -169.5 ps in run r023, on paths from port 7's allocate grant to the transmit handler.
+  die: placed WNS is -169.5 ps in run r023, and -267.7 ps after its tree, on paths from port 7's allocate grant to
+  the transmit handler.
+- The port fronts' skid gates still miss after the tree (-199.2 ps at port 0, run r023t): their enables wait for
+  the pop, about 780 ps of logic and wire, into a gate clocked 191 ps before the registers.
 - The top is over its cell ceiling: 78,308 cells at synthesis against 48,000. Staging (40 entries of 271 bits) and the
   response crossbar are about three quarters of it. A change that would keep segment data in the banks' SRAMs was
   reviewed and not adopted: it needs five fixes, three in the bank, and saves only 11,000 to 15,000 cells.
