@@ -107,8 +107,9 @@ Packet header context store: plan, section Protocol models.
        clear of the M7 strap columns over the banks, global route after the tree still overflows over the north row
        of banks and by about a track a gcell in the spine (r021). Over the banks the global router gives M7 almost
        no capacity because of the bank abstract's M6 obstruction (r021), so the edge pins now stand beside the
-       banks, and after the tree the north row's overflow fell from 9,066 to 830 after ten passes (r022d). The
-       spine still overflows after the tree (11,767 after ten of thirty passes, r022d): about 3,400 nets cross
+       banks, and after the tree the north row's overflow fell from 9,066 to 830 after ten passes (r022d; what
+       remains is spine wires spilt into the banks' edge gcells). The
+       spine still overflows after the tree (11,767 after ten passes, 18,142 after fifteen, r022d): about 3,400 nets cross
        its busiest cut against about 4,100 east-west tracks (r022). The finding stands and is not fixed.
    * - Same-row read and write
      - A load of lane 2 of segment 0x123 from port 1 and a store to lane 0 of the same segment from port 4 are

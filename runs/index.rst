@@ -27,7 +27,7 @@ r019      top, placement (lost)          3f15229     lost         lost       los
 r020      bank rebuilt, top clock tree   ddadd9f     -56.0 ps     -0.32 ns   +0.7 ps   27,042*    not run not measured
 r021      top, global route              ddadd9f+    -48.3 ps     -0.17 ns   +0.7 ps   21,394*    not run 15,212 um2
 r022      top, clock tree (stopped)      4fc3ce3     -79.7 ps     -11.5 ns   not run   3,546*     not run 15,488 um2
-r022d     top, global route (stopped)    0225d8b+    -178.8 ps    not run    not run   11,767*    not run not measured
+r022d     top, global route (stopped)    0225d8b+    -178.8 ps    not run    not run   18,142*    not run not measured
 r023      top, detailed placement        9b4146d     -169.5 ps    -3.68 ns   -11.2 ps  not run    not run 15,472 um2
 r023t     top, clock tree (no repair)    9b4146d     -267.7 ps    not run    not run   not run    not run not measured
 ========= ============================== =========== ============ ========== ========= ========== ======= ===========
@@ -38,5 +38,5 @@ database). The two r007 rows are the same run before and after its timing ECO ro
 sign-off command's, from the run that gave SIGNOFF PASS. The r016 overflow (*) is the sum over the overflowing gcells
 of its congestion report after ten of thirty passes, not the router's final total. The r017 row is the tree as built,
 before repair, with propagated clocks. The r018 and r019 databases were lost when the machine was replaced. The r020 and r021 overflows (*) are the
-congestion reports' sums after five passes (r020: a probe on the placement; r021: global route after the tree). The r021 cell area is after placement. The r022 setup figures are after 85 minutes of unfinished setup repair in the tree stage (end-point TNS), its overflow (*) the sum after ten passes of a probe on the placement, and its cell area the placed top's. The r022d row is the same placement with the tree alone, before any repair (worst path only), and its overflow (*) the sum after ten of thirty passes of global route; r022d ran with TOP_CTS_REPAIR = 0, as did r023t, a copy of r023 (worst path only). A commit with + carries the changes its record names. Cell area excludes SRAMs, taps and fill, except in r001
+congestion reports' sums after five passes (r020: a probe on the placement; r021: global route after the tree). The r021 cell area is after placement. The r022 setup figures are after 85 minutes of unfinished setup repair in the tree stage (end-point TNS), its overflow (*) the sum after ten passes of a probe on the placement, and its cell area the placed top's. The r022d row is the same placement with the tree alone, before any repair (worst path only), and its overflow (*) the sum after fifteen of thirty passes of global route, where it was stopped; r022d ran with TOP_CTS_REPAIR = 0, as did r023t, a copy of r023 (worst path only). A commit with + carries the changes its record names. Cell area excludes SRAMs, taps and fill, except in r001
 where it is the synthesized area with the SRAMs.

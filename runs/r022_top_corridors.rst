@@ -117,13 +117,16 @@ After                  North, H   North, V   Spine, H   Spine, V   South, H   So
 ====================== ========== ========== ========== ========== ========== ========== ==========
 5 passes               1,985      383        12,176     10         3,925      575        19,054
 10 passes              739        91         9,925      82         755        175        11,767
+15 passes              10,058     1,085      6,164      257        506        72         18,142
 ====================== ========== ========== ========== ========== ========== ========== ==========
 
 The tree adds about half as much overflow again to the placement's (12,656 after five passes there). The banks'
 and corridors' bands have no overflow of their own: their horizontal overflow lies in gcells of zero capacity just
-inside the banks next to the spine, where the router spills spine wires it has no room for. Passes slowed from
-about 2 to about 10 minutes each once past the fifth, so thirty passes would take about four hours. The run was
-left going to show where the overflow ends; it gave no routed database in this session.
+inside the banks next to the spine, where the router spills spine wires it has no room for. Between the tenth and
+the fifteenth pass the router moved overflow out of the spine into the north row's edge, and the sum rose again.
+Passes slowed from about 2 to about 10 minutes each once past the fifth, and the run was stopped after fifteen,
+since it was not converging. It gave no routed database. The r023 placement's tree (r023t) gave 16,336 after five
+passes of the same probe, so the new south pins do not change the picture.
 
 Wires across the spine
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -136,8 +139,26 @@ Cut (um)   60     100    130    160    190    235    270    300    340    380   
 Nets       1,258  2,494  3,366  3,423  3,100  2,816  2,715  2,725  3,007  2,348  1,922
 ========== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
 
-At x = 160 um, 2,858 of the 3,423 nets are buffered or synthesized nets without a bus name, 256 are bank read
-data (``rd_``), 117 bank requests (``rq_``) and about 100 crossbar nets. The spine's 75.6 um offer about 4,100
+At x = 160 um, 2,858 of the 3,423 nets are buffered or synthesized nets without a bus name. A second script walked
+back from each crossing net's driver to the first register, bank pin or port (a probe, not part of the flow) and
+attributed the 3,368 nets that have pins in the spine:
+
+============================================ ======
+Source of the net                            Nets
+============================================ ======
+Port fronts (the eight request buses)        882
+Crossbar load and acknowledge buffers        800
+Bank read data (``rd_data``)                 512
+Ingress writer                               284
+Other bank outputs                           259
+Crossbar ports                               229
+Core ports, other                            156
+Egress                                       94
+Top ports, APB bridge, resets, registers     152
+============================================ ======
+
+Each port's request bus runs the length of the spine to reach all eight banks, and each bank's buffers reach all
+eight ports, so these buses cross every cut whatever the placement. The spine's 75.6 um offer about 4,100
 east-west tracks on M2, M4 and M6 after the router's reserves, so the busiest cut needs about 85% of them before
 any detour, and the clock tree's wires come on top. The spine's height follows from 53% utilization at 2.2:1, which
 the requirements fix, so the fix has to come from fewer or shorter wires across the cut. Finding R10 stays open.

@@ -42,7 +42,7 @@ over its cell ceiling. Testbench figures come from commit 9b4146d; layout figure
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS | rebuilt bank (r020), at 9b4146d |
 | Top setup slack at SS, placed | within 5% of 941 ps | -50.3 ps, TNS -2.80 ns (r022); -169.5 ps, TNS -3.68 ns (r023, missed) | r022, r023 |
 | Top setup slack at SS, after the clock tree | at least 0 | -178.8 ps before repair (r022d); -79.7 ps after 85 minutes of setup repair, unfinished (r022) | r022, r022d |
-| Top global-route overflow | 0 | 11,767 over the overflowing gcells after 10 of 30 passes after the tree (missed) | r022d |
+| Top global-route overflow | 0 | 18,142 over the overflowing gcells after 15 of 30 passes after the tree, not converging (missed) | r022d |
 | Utilization, both levels | 53% of final cells | 51.1% with the placed top and the routed bank | own script, r022 and r023 |
 | Channels between banks | at most 12 um | 11.74 to 11.88 um | own script, r022 |
 | SLVT share | at most 28% | 5.7% | own script, r022 placement and the rebuilt bank |
@@ -65,8 +65,9 @@ Closed:
   fronts' skid gates open on the registered ready (commit 9b4146d, for -178.8 ps from ``cp7_req_valid`` in run
   r022d).
 - The global route over the banks: the north and south pins stand in the side margins and channels, since the
-  router gives M7 almost no capacity over a bank (commit 4fc3ce3). After the tree and ten passes, the north row's
-  overflow went from 9,066 (run r021) to 830 (run r022d), all of it spill from the spine.
+  router gives M7 almost no capacity over a bank (commit 4fc3ce3). No wire has to cross a bank now. After the tree
+  and ten passes the north row's overflow went from 9,066 (run r021) to 830 (run r022d); what the router still
+  puts there is spine wires spilt into the banks' edge gcells, which rose again in later passes (below).
 - The bank partition: routed, timing ECO on the routed database, GDS and its views, signed off with SIGNOFF PASS
   (again at commit 9b4146d). It rebuilds from a clean checkout with `make` (run r020) to the same figures as run
   r007.
@@ -79,8 +80,8 @@ Closed:
 
 Open, each in `signoff/pending` with its figure:
 - The top has not been routed. With the pins beside the banks, global route after the clock tree overflows in the
-  spine: the congestion report sums to 11,767 after ten of thirty passes (run r022d), and the passes slowed to about
-  ten minutes each. At the spine's busiest cut, west of the middle, about 3,400 nets cross against about 4,100
+  spine: the congestion report sums to 11,767 after ten of thirty passes and 18,142 after fifteen, where the run was
+  stopped as not converging, with passes of about ten minutes each (run r022d). At the spine's busiest cut, west of the middle, about 3,400 nets cross against about 4,100
   east-west tracks, before detours and the clock tree's wires (run r022). The spine's height follows from 53%
   utilization at 2.2:1, which the requirements fix, so fewer or shorter wires across that cut are needed (finding
   R10, open).
