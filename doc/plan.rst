@@ -75,9 +75,11 @@ Top level
    * - Port fronts (8)
      - Input register, two-entry skid buffer and ``cpN_req_ready`` as a register. Per-bank credit counters of
        ``QUEUE_DEPTH``. Each port drives one request bus along the spine with a valid bit per bank. The skid
-       entries' clock gates open on the registered ready, not on the accept, so that no core pin reaches a
-       clock-gate enable (run r022 missed them by 100 to 180 ps after the clock tree); an entry that loads without
-       an accept stays invalid.
+       entries' and the dispatch register's clock gates open on registers only (the ready, the second entry's
+       valid, the head's valid), never on the core's ``req_valid`` or the pop, because a gate's clock runs up to
+       215 ps ahead of the registers (runs r022d and r023t missed such enables by up to 199 ps). The head holds
+       its value through a data path when it does not change, and an entry that loads without an accept stays
+       invalid.
    * - Allocator
      - A queue of 4 free indices per bank, filled by the banks' pushes. One pop per cycle for the ingress writer
        (a registered offer) and one for a core allocate, from different banks, round-robin over non-empty queues.

@@ -184,22 +184,28 @@ module hcs_port_front
   logic head_clk;
   logic second_clk;
 
-  // Clock the skid entries whenever they could accept
-  // The gates take req_ready, a register, in place of the accept, so the core's req_valid pin
-  // reaches no clock-gate enable. From an input that arrives 470 ps into the cycle, the enables
-  // missed the gates' early clock by 100 to 180 ps after the top's clock tree (run r022). An
-  // entry that loads without an accept holds no request, and its flags keep it invalid.
+  // Clock the skid entries from registers only
+  // A gate's clock runs up to 215 ps ahead of the registers, so neither the core's req_valid pin
+  // (470 ps into the cycle) nor the pop (about 780 ps of logic and wire) may reach an enable: they
+  // missed by up to 178.8 ps (run r022d) and 199.2 ps (run r023t). The second entry opens whenever
+  // req_ready is set, which means it is empty, so a load without an accept is harmless. The head
+  // opens whenever it could change and holds its value otherwise, so the pop reaches only its data
+  // inputs. An entry that loads without an accept stays invalid.
   logic head_gate_enable;
   logic second_gate_enable;
 
-  assign head_gate_enable = shift || (req_ready && remain_none);
-  assign second_gate_enable = req_ready && remain_one;
+  assign head_gate_enable = second_valid || req_ready;
+  assign second_gate_enable = req_ready && head_valid;
 
   hcs_clock_gate u_head_gate (.clk(clk), .enable(head_gate_enable), .scan_en(scan_en), .gclk(head_clk));
   hcs_clock_gate u_second_gate (.clk(clk), .enable(second_gate_enable), .scan_en(scan_en), .gclk(second_clk));
 
   always_ff @(posedge head_clk) begin
-    head <= shift ? second : incoming;
+    if (shift) begin
+      head <= second;
+    end else if (remain_none) begin
+      head <= incoming;
+    end
   end
 
   always_ff @(posedge second_clk) begin
@@ -213,8 +219,10 @@ module hcs_port_front
   logic out_clk;
   logic [BANKS-1:0] queued_valid;
 
+  // The gate opens on req_ready rather than on the accept, which keeps req_valid off its enable.
+  // Loaded without an accept and with no valid head, the register drives no rq_valid next cycle.
   assign out_source = head_valid ? head : incoming;
-  assign out_load = accept || head_valid;
+  assign out_load = req_ready || head_valid;
 
   hcs_clock_gate u_out_gate (.clk(clk), .enable(out_load), .scan_en(scan_en), .gclk(out_clk));
 
