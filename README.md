@@ -19,7 +19,7 @@ The design is **not signed off**. The bank partition is routed to GDS with its t
 from a clean build on this machine (run r020), its whole `signoff` run gives SIGNOFF PASS at commit 9b4146d. The top
 is placed, but it has no routed database yet: with its edge pins moved beside the banks, global route no longer
 overflows over the banks, but after the clock tree it still overflows in the spine (run r022d). The top is also far
-over its cell ceiling. Testbench figures come from commit 9b4146d; layout figures from the run named in each row
+over its cell ceiling. Testbench figures come from commit 0f55c89; layout figures from the run named in each row
 (`runs/index.rst` gives each run's commit).
 
 | Target | Limit | Measured | Source |
@@ -30,8 +30,8 @@ over its cell ceiling. Testbench figures come from commit 9b4146d; layout figure
 | Load latency, every port and bank | at most 6 cycles | 6 | testbench, latency |
 | Load latency spread | 0 | 0 | testbench, latency |
 | Walk latency | at most 5 cycles | 5 | testbench, latency |
-| Line and branch coverage, top | at least 90% | 100% and 100% | signoff coverage at 9b4146d |
-| Mutants caught, top level | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | signoff mutants at 9b4146d |
+| Line and branch coverage, top | at least 90% | 100% and 100% | signoff coverage at 0f55c89 |
+| Mutants caught, top level | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | signoff mutants at 0f55c89 |
 | Mutants caught, bank level | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | bank sign-off at 9b4146d |
 | Bank cells (synthesis) | at most 63,000 | 14,099 | r007, rebuilt in r020 |
 | Top cells (synthesis) | at most 48,000 | 78,308 (missed) | r023 (commit 9b4146d) |
@@ -61,9 +61,7 @@ Closed:
 - The core side loop (allocate and transmit grants) and the crossbar's cross-port path are registered in the RTL
   (commits a906587 and dd0ba6e); placed top WNS went from -90.9 ps (run r015) to -48.3 ps (run r021).
 - The staging entries' clock-gate enables come from a write register (commit fb4b3a6; -239.6 ps in run r021, no
-  longer among the worst paths after the tree in r022), and no core pin reaches a clock-gate enable: the port
-  fronts' skid gates open on the registered ready (commit 9b4146d, for -178.8 ps from ``cp7_req_valid`` in run
-  r022d).
+  longer among the worst paths after the tree in r022).
 - The global route over the banks: the north and south pins stand in the side margins and channels, since the
   router gives M7 almost no capacity over a bank (commit 4fc3ce3). No wire has to cross a bank now. After the tree
   and ten passes the north row's overflow went from 9,066 (run r021) to 830 (run r022d); what the router still
@@ -90,8 +88,10 @@ Open, each in `signoff/pending` with its figure:
 - With the core ports spread from the west margin to the east margin, logic that gathers from all ports spans the
   die: placed WNS is -169.5 ps in run r023, and -267.7 ps after its tree, on paths from port 7's allocate grant to
   the transmit handler.
-- The port fronts' skid gates still miss after the tree (-199.2 ps at port 0, run r023t): their enables wait for
-  the pop, about 780 ps of logic and wire, into a gate clocked 191 ps before the registers.
+- The port fronts' clock gates missed after the tree: from the core's ``req_valid`` (-178.8 ps, run r022d) and,
+  once the skid gates took the registered ready instead (commit 9b4146d), from the pop (-199.2 ps) and still from
+  ``req_valid`` into the dispatch register's gate (-110.5 ps), both in run r023t. The skid and dispatch gates now
+  open on registers only, with a hold path on the head (commit 0f55c89); no tree has been built with it yet.
 - The top is over its cell ceiling: 78,308 cells at synthesis against 48,000. Staging (40 entries of 271 bits) and the
   response crossbar are about three quarters of it. A change that would keep segment data in the banks' SRAMs was
   reviewed and not adopted: it needs five fixes, three in the bank, and saves only 11,000 to 15,000 cells.
