@@ -182,3 +182,27 @@ longer sees the core's ``req_valid``, but its enable still waits for the pop, wh
 select through the head's decode and credit check (about 780 ps of logic and wire) into a gate whose clock comes
 191 ps before the registers'. Taking the pop out of the gate's enable (a hold path on the skid entries' data instead
 of the gate) is the next RTL step for this path.
+
+Run r024: the port fronts' gates on registers only
+--------------------------------------------------
+
+Run r024 placed the top from commit 0f55c89, where the port fronts' skid and dispatch clock gates open on
+registers only (79,078 cells at synthesis, the hold path included; the floorplan and scan check passes), and a copy
+(r024t) built the tree alone, to check those gates. After the tree, every port front's
+gate meets setup at SS with room (read with placement parasitics in a session of the tree's database):
+
+=================== ===================================== =====================================
+Gate                r023t, worst of the eight fronts      r024t, worst of the eight fronts
+=================== ===================================== =====================================
+Dispatch register   -110.5 ps (port 7, from req_valid)    +129.8 ps (port 3)
+Head skid entry     -199.2 ps (port 0, from the pop)      +361.4 ps (port 6)
+Second skid entry   -168.4 ps (port 7)                    +202.3 ps (port 6)
+=================== ===================================== =====================================
+
+The worst crossbar entry gate is at +106.9 ps. The pop now reaches the head's data inputs, where the head's
+paths show at -85.8 ps after placement (port 7) and are not among the eight worst after the tree. Placed setup is
+WNS -194.3 ps and TNS -8.55 ns, on the packer's credit flag (r022: -50.3 ps on the same path family); after the
+tree the worst paths are that flag (-240.7 ps) and the crossbar buffers' port-free flags (-164.6 to -151.7 ps).
+The top's registers average 646.6 ps of clock arrival. Placed WNS has moved between -50 and -194 ps over the
+three placements r022 to r024 on paths that span the spine, so the placement's timing is not stable from run to
+run; no repair ran on r024.

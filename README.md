@@ -34,16 +34,16 @@ over its cell ceiling. Testbench figures come from commit 0f55c89; layout figure
 | Mutants caught, top level | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | signoff mutants at 0f55c89 |
 | Mutants caught, bank level | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | bank sign-off at 9b4146d |
 | Bank cells (synthesis) | at most 63,000 | 14,099 | r007, rebuilt in r020 |
-| Top cells (synthesis) | at most 48,000 | 78,308 (missed) | r023 (commit 9b4146d) |
+| Top cells (synthesis) | at most 48,000 | 79,078 (missed) | r024 (commit 0f55c89) |
 | Bank setup slack at SS, extracted | at least 0 | +7.5 ps | sign-off of the rebuilt bank (r020) at 9b4146d |
 | Bank hold slack at FF, extracted | at least 0 | +7.2 ps | sign-off of the rebuilt bank (r020) at 9b4146d |
 | Bank IR drop | at most 0.5% | 0.380% | sign-off of the rebuilt bank (r020) at 9b4146d |
 | Bank DRC and LVS | clean | clean | sign-off of the rebuilt bank (r020) at 9b4146d |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS | rebuilt bank (r020), at 9b4146d |
-| Top setup slack at SS, placed | within 5% of 941 ps | -50.3 ps, TNS -2.80 ns (r022); -169.5 ps, TNS -3.68 ns (r023, missed) | r022, r023 |
-| Top setup slack at SS, after the clock tree | at least 0 | -178.8 ps before repair (r022d); -79.7 ps after 85 minutes of setup repair, unfinished (r022) | r022, r022d |
+| Top setup slack at SS, placed | within 5% of 941 ps | -50.3 ps, TNS -2.80 ns (r022); -169.5 ps (r023) and -194.3 ps, TNS -8.55 ns (r024), missed | r022 to r024 |
+| Top setup slack at SS, after the clock tree | at least 0 | -178.8 ps before repair (r022d), -240.7 ps (r024t); -79.7 ps after 85 minutes of setup repair, unfinished (r022) | r022, r022d, r024t |
 | Top global-route overflow | 0 | 18,142 over the overflowing gcells after 15 of 30 passes after the tree, not converging (missed) | r022d |
-| Utilization, both levels | 53% of final cells | 51.1% with the placed top and the routed bank | own script, r022 and r023 |
+| Utilization, both levels | 53% of final cells | 51.1% with the placed top and the routed bank | own script, r022 to r024 |
 | Channels between banks | at most 12 um | 11.74 to 11.88 um | own script, r022 |
 | SLVT share | at most 28% | 5.7% | own script, r022 placement and the rebuilt bank |
 | Scan chains | at most 700 flops | bank 474 to 475 (final netlist); placed top 69 to 607 | own scan shift simulation (bank), r022 stitch log (top) |
@@ -72,7 +72,7 @@ Closed:
 - The project's own checks: four-state simulation, scan shift simulation, flat timing across the levels, clock
   arrivals across the levels, utilization, aspect ratio and channels, SLVT share (`make signoff` runs them after the
   command; each is shown to fail on a bad input by its `-bad` target).
-- The top's floorplan and scan check (`make check-top-floorplan`) passes on the run r022 and r023 placements.
+- The top's floorplan and scan check (`make check-top-floorplan`) passes on the run r022, r023 and r024 placements.
 - CI: lint, testbench and mutants at both levels, the bank through global placement with its floorplan and scan
   checks, top synthesis, and early sign-off of both levels.
 
@@ -90,9 +90,12 @@ Open, each in `signoff/pending` with its figure:
   the transmit handler.
 - The port fronts' clock gates missed after the tree: from the core's ``req_valid`` (-178.8 ps, run r022d) and,
   once the skid gates took the registered ready instead (commit 9b4146d), from the pop (-199.2 ps) and still from
-  ``req_valid`` into the dispatch register's gate (-110.5 ps), both in run r023t. The skid and dispatch gates now
-  open on registers only, with a hold path on the head (commit 0f55c89); no tree has been built with it yet.
-- The top is over its cell ceiling: 78,308 cells at synthesis against 48,000. Staging (40 entries of 271 bits) and the
+  ``req_valid`` into the dispatch register's gate (-110.5 ps), both in run r023t. With the skid and dispatch gates
+  on registers only and a hold path on the head (commit 0f55c89), every front's gate meets setup after the tree
+  by at least 129.8 ps (run r024t), but the worst paths then lie elsewhere: the packer's credit flag (-240.7 ps)
+  and the crossbar buffers' port-free flags (-164.6 ps). Placed WNS moved between -50.3 and -194.3 ps over runs
+  r022 to r024 on paths that span the spine.
+- The top is over its cell ceiling: 79,078 cells at synthesis against 48,000. Staging (40 entries of 271 bits) and the
   response crossbar are about three quarters of it. A change that would keep segment data in the banks' SRAMs was
   reviewed and not adopted: it needs five fixes, three in the bank, and saves only 11,000 to 15,000 cells.
 - Hold after the top's tree has not been repaired since the chains were grouped by clock gate (run r020, before the
