@@ -13,16 +13,33 @@ module hcs_egress_gather
   output logic [SEGMENT_W-1:0]          data
 );
 
-  // Select the returning bank
-  // Only one bank returns a segment in a cycle, so the selected words are ORed.
+  localparam int COLUMNS = BANKS / 2;
+
+  logic [SEGMENT_W-1:0] column_data [COLUMNS];
   logic [SEGMENT_W-1:0] selected;
 
+  // Gather each bank column
+  // Only one bank returns a segment in a cycle, so the selected words are ORed. A column's
+  // two banks face each other across the spine, and the kept column word lets placement
+  // merge them beside the column, so that one 256-bit bus leaves it instead of two.
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    if (BANK_MASK[c] || BANK_MASK[c + COLUMNS]) begin : g_used
+      (* keep *) logic [SEGMENT_W-1:0] word;
+
+      assign word = (rd_data[c*SEGMENT_W +: SEGMENT_W] & {SEGMENT_W{rd_valid[c] && BANK_MASK[c]}})
+                  | (rd_data[(c + COLUMNS)*SEGMENT_W +: SEGMENT_W]
+                     & {SEGMENT_W{rd_valid[c + COLUMNS] && BANK_MASK[c + COLUMNS]}});
+      assign column_data[c] = word;
+    end else begin : g_unused
+      assign column_data[c] = '0;
+    end
+  end
+
+  // Merge the columns
   always_comb begin
     selected = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (BANK_MASK[b]) begin
-        selected = selected | (rd_data[b*SEGMENT_W +: SEGMENT_W] & {SEGMENT_W{rd_valid[b]}});
-      end
+    for (int c = 0; c < COLUMNS; c++) begin
+      selected = selected | column_data[c];
     end
   end
 

@@ -15,3 +15,6 @@ lint_off -rule UNUSEDPARAM -file "*rtl/hcs_pkg.sv"
 
 // The clock gate's behavioural model for simulation stands in for a kit cell
 lint_off -rule DECLFILENAME -file "*model/icg_model.sv"
+
+// Each half's gather reads only its own banks' words
+lint_off -rule UNUSEDSIGNAL -file "*rtl/hcs_egress_gather.sv" -match "*'rd_data'*"
