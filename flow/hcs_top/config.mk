@@ -106,7 +106,10 @@ export SCAN_FIRST_PORT = 64
 export SCAN_DOMAIN_CHAINS = clk 40 pclk 1
 # Chains keep each clock gate's flops together (scan_stitch.tcl says why).
 export SCAN_GROUP_BY_GATE = 1
-export POST_GLOBAL_PLACE_TCL ?= $(TOP_FLOW)/common/scan_stitch.tcl
+# The port output registers and the walker are seeded at the middle of the spine and held there
+# through global placement (seed.tcl says why); the hook after it frees them and stitches scan.
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/hcs_top/seed.tcl
+export POST_GLOBAL_PLACE_TCL ?= $(TOP_FLOW)/hcs_top/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/common/place_checks.tcl
 # The north and south pins sit over the bank rows, which have no placement rows, so their port
 # buffers are legalized up to 108 um away, at the spine's edge.

@@ -12,3 +12,15 @@ set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.05
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Take the clock tree's spacing rule off its root nets
+# In the full spine the router drops that rule itself, twenty nets at a time with five more
+# passes each round, which took the first fifty minutes of run r025 without an end in sight.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "global route: spacing rule taken off $ndr_nets clock nets"
