@@ -35,7 +35,7 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_A
 
 # Stop here when only the tree is wanted
 # TOP_CTS_REPAIR = 0 keeps the built tree without repair, to judge the tree by its arrivals.
-if {[info exists ::env(TOP_CTS_REPAIR)] && !$::env(TOP_CTS_REPAIR)} {
+if {[info exists ::env(TOP_CTS_REPAIR)] && $::env(TOP_CTS_REPAIR) eq "0"} {
   report_checks -corner slow -path_delay max -group_path_count 12 -endpoint_path_count 1 -format end
   report_checks -corner slow -path_delay max -group_path_count 3 -fields {slew cap fanout}
   return
@@ -43,12 +43,12 @@ if {[info exists ::env(TOP_CTS_REPAIR)] && !$::env(TOP_CTS_REPAIR)} {
 
 # Repair setup, then hold, and legalize
 # After the tree about 2,600 endpoints fail setup, and repair took about 4 seconds each (run
-# r014), so TOP_CTS_SETUP_ITERATIONS bounds the setup repair where a run must go on to routing.
-set setup_limit {}
-if {[info exists ::env(TOP_CTS_SETUP_ITERATIONS)]} {
-  set setup_limit [list -max_iterations $::env(TOP_CTS_SETUP_ITERATIONS)]
+# r014). TOP_CTS_REPAIR = hold leaves setup to a later stage, since in run r026 setup repair
+# passed its iteration limit and, after removing two buffers, left bank 7's request input at
+# -184 ps (-124 ps before repair).
+if {![info exists ::env(TOP_CTS_REPAIR)] || $::env(TOP_CTS_REPAIR) ne "hold"} {
+  repair_timing_helper -setup -max_buffer_percent 30
 }
-repair_timing_helper -setup -max_buffer_percent 30 {*}$setup_limit
 repair_timing_helper -hold -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
