@@ -129,6 +129,8 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_DIAMETER = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/hcs_top/clock.tcl
+# Hold only after the tree; setup repair there is too slow at this size (clock.tcl says why).
+export TOP_CTS_REPAIR ?= hold
 export HOLD_SLACK_MARGIN = 15
 # The routed bank lost 50 to 70 ps of setup from global route to its extracted wires, so the
 # top's repair keeps a margin too, and slew and capacitance 20% under their limits.
