@@ -24,3 +24,16 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "global route: spacing rule taken off $ndr_nets clock nets"
+
+# Let the stage's incremental routes keep the overflow that the main route may keep
+# The stock stage routes incrementally around power recovery without -allow_congestion, which
+# stops it on the overflow left by the main route (GRT-0116, run r026d).
+if {[lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0 && [info commands stock_global_route] eq ""} {
+  rename global_route stock_global_route
+  proc global_route {args} {
+    if {[lsearch -exact $args -end_incremental] >= 0} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list stock_global_route {*}$args]
+  }
+}
