@@ -110,7 +110,11 @@ Packet header context store: plan, section Protocol models.
        banks, and after the tree the north row's overflow fell from 9,066 to 830 after ten passes (r022d; what
        remains is spine wires spilt into the banks' edge gcells). The
        spine still overflows after the tree (11,767 after ten passes, 18,142 after fifteen, r022d): about 3,400 nets cross
-       its busiest cut against about 4,100 east-west tracks (r022). The finding stands and is not fixed.
+       its busiest cut against about 4,100 east-west tracks (r022). With the crossbar's port output registers and
+       the walker seeded at the middle of the spine, and each bank column's read data merged beside it (r026), the
+       busiest cut carries 3,081 nets, the placement's probe ends at a total overflow of 11 after ten passes, and
+       global route after the tree sums to 4,069 after five passes and 936 after ten, converging. The finding
+       stays open until the top is detail-routed.
    * - Same-row read and write
      - A load of lane 2 of segment 0x123 from port 1 and a store to lane 0 of the same segment from port 4 are
        granted in the same cycle. The SRAM returns every bit of a row written on the same edge inverted, so the

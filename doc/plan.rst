@@ -318,6 +318,14 @@ use M2. This is the main risk of the floorplan. The spine's height and the banks
 the first floorplan and judged by the congestion map at global route, before detailed routing. Raising the spine
 to 60 um adds about 400 tracks and costs 5.5 um of each bank's height.
 
+Global placement alone spreads the crossbar's port selections out to their ports' pins. Each buffer word is one net
+to all eight selections, so it costs the placer the same wherever a selection lies inside that span, and every
+buffer word then runs the length of the spine. The flow therefore holds the port output registers (eight columns of
+8 um, in port order) and the walker's flops at the middle of the spine during global placement, and frees them
+before scan stitching. The placed top's busiest cut then carries about 3,100 nets, and global route converges (run
+r026). Seeding the whole crossbar as one block instead overflows at the block's edges and costs about 400 ps of
+setup (run r027).
+
 Bank pins
 ~~~~~~~~~
 
