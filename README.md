@@ -7,10 +7,10 @@ partitions (`hcs_bank`, five fakeregfile_128x64 SRAMs each) under a top level (`
 distribution, the response crossbar, the ingress writer, the egress walker and packer, and the control registers.
 The target is ASAP7 at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C.
 
-![Placed top level](runs/images/top_place_r022.png)
+![Placed top level](runs/images/top_place_r026.png)
 
-The picture shows the placed top of run r022 (470.1 x 213.8 um): the two rows of four banks, the south row
-mirrored, and the top's cells in the 75.6 um spine between them and near the edge pins in the side margins. The
+The picture shows the placed top of run r026 (470.6 x 214.4 um): the two rows of four banks, the south row
+mirrored, and the top's cells in the 76.1 um spine between them and near the edge pins in the side margins. The
 routed bank partition (96.12 x 68.04 um, run r007) is in `runs/images/bank_route_r007.png`.
 
 ## Status
@@ -19,7 +19,7 @@ The design is **not signed off**. The bank partition is routed to GDS with its t
 from a clean build on this machine (run r020), its whole `signoff` run gives SIGNOFF PASS at commit 9b4146d. The top
 is placed, but it has no routed database yet: with its edge pins moved beside the banks, global route no longer
 overflows over the banks, but after the clock tree it still overflows in the spine (run r022d). The top is also far
-over its cell ceiling. Testbench figures come from commit 0f55c89; layout figures from the run named in each row
+over its cell ceiling. Testbench figures come from commit 65b19f1; layout figures from the run named in each row
 (`runs/index.rst` gives each run's commit).
 
 | Target | Limit | Measured | Source |
@@ -30,23 +30,23 @@ over its cell ceiling. Testbench figures come from commit 0f55c89; layout figure
 | Load latency, every port and bank | at most 6 cycles | 6 | testbench, latency |
 | Load latency spread | 0 | 0 | testbench, latency |
 | Walk latency | at most 5 cycles | 5 | testbench, latency |
-| Line and branch coverage, top | at least 90% | 100% and 100% | signoff coverage at 0f55c89 |
-| Mutants caught, top level | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | signoff mutants at 0f55c89 |
+| Line and branch coverage, top | at least 90% | 100% and 100% | signoff coverage at 65b19f1 |
+| Mutants caught, top level | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | signoff mutants at 65b19f1 |
 | Mutants caught, bank level | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | bank sign-off at 9b4146d |
 | Bank cells (synthesis) | at most 63,000 | 14,099 | r007, rebuilt in r020 |
-| Top cells (synthesis) | at most 48,000 | 79,078 (missed) | r024 (commit 0f55c89) |
+| Top cells (synthesis) | at most 48,000 | 79,592 (missed) | r026 (commit 5bb284d) |
 | Bank setup slack at SS, extracted | at least 0 | +7.5 ps | sign-off of the rebuilt bank (r020) at 9b4146d |
 | Bank hold slack at FF, extracted | at least 0 | +7.2 ps | sign-off of the rebuilt bank (r020) at 9b4146d |
 | Bank IR drop | at most 0.5% | 0.380% | sign-off of the rebuilt bank (r020) at 9b4146d |
 | Bank DRC and LVS | clean | clean | sign-off of the rebuilt bank (r020) at 9b4146d |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS | rebuilt bank (r020), at 9b4146d |
-| Top setup slack at SS, placed | within 5% of 941 ps | -50.3 ps, TNS -2.80 ns (r022); -169.5 ps (r023) and -194.3 ps, TNS -8.55 ns (r024), missed | r022 to r024 |
-| Top setup slack at SS, after the clock tree | at least 0 | -178.8 ps before repair (r022d), -240.7 ps (r024t); -79.7 ps after 85 minutes of setup repair, unfinished (r022) | r022, r022d, r024t |
-| Top global-route overflow | 0 | 18,142 over the overflowing gcells after 15 of 30 passes after the tree, not converging (missed) | r022d |
-| Utilization, both levels | 53% of final cells | 51.1% with the placed top and the routed bank | own script, r022 to r024 |
-| Channels between banks | at most 12 um | 11.74 to 11.88 um | own script, r022 |
-| SLVT share | at most 28% | 5.7% | own script, r022 placement and the rebuilt bank |
-| Scan chains | at most 700 flops | bank 474 to 475 (final netlist); placed top 69 to 607 | own scan shift simulation (bank), r022 stitch log (top) |
+| Top setup slack at SS, placed | within 5% of 941 ps | -30.4 ps, TNS -0.12 ns | r026 (commit 5bb284d) |
+| Top setup slack at SS, after the clock tree | at least 0 | -124.5 ps, TNS -41.7 ns, with hold repair and no setup repair (missed) | r026 |
+| Top global-route overflow | 0 | after the tree 4,069 over the overflowing gcells after 5 passes and 936 after 10, converging; stopped at the twelfth of 30 (missed) | r026 |
+| Utilization, both levels | 53% of final cells | 51.0% with the placed top and the routed bank | own script, r026 |
+| Channels between banks | at most 12 um | 11.74 to 11.88 um | own script, r026 |
+| SLVT share | at most 28% | 6.1% | own script, r026 placement and the rebuilt bank |
+| Scan chains | at most 700 flops | bank 474 to 475 (final netlist); placed top 69 to 607 | own scan shift simulation (bank), r026 stitch log (top) |
 | Control outputs known after reset | all | all 23 | own four-state simulation |
 
 ## What is closed and open
