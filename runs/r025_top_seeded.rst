@@ -142,3 +142,26 @@ overflow (router's total 7,477: M6 3,191, M4 1,528, M2 1,932), but the stock sta
 power recovery without ``-allow_congestion`` and stopped there with ``GRT-0116``. The stage's hook now passes that
 flag on to the incremental routes when the stage's arguments carry it (commit f7112cf), and r026d was started again
 with ten passes.
+
+Run r026d: global and detailed route
+------------------------------------
+
+With ten passes the main route of r026d took 43 minutes (the pin-access step 8 more) and left the router's total
+overflow at 879, most of it on M6, M4 and M2 in the spine:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1140371        547067           47.97%             5 /  1 / 175
+   M3             1746078        935073           53.55%             0 /  3 / 19
+   M4             1595814        888064           55.65%             5 /  0 / 277
+   M5             1536713        838401           54.56%             1 /  3 / 23
+   M6             1143189        526561           46.06%             3 /  0 / 385
+   M7             1173969        264742           22.55%             0 /  0 /  0
+   Total          8336134       3999908           47.98%            14 /  7 / 879
+
+The congestion report after the stage sums to 775 (667 in the spine). Detailed routing started from that, with
+antenna repair left out and at most six iterations (``DETAILED_ROUTE_END_ITERATION = 6``). Its first iteration
+reached 20% in ten minutes with 27,238 violations and 23 GB of memory, so six iterations would have run for hours.
+It was stopped and started again with one iteration, to reach a routed top and the whole sign-off in this session,
+however dirty.

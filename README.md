@@ -17,10 +17,11 @@ routed bank partition (96.12 x 68.04 um, run r007) is in `runs/images/bank_route
 
 The design is **not signed off**. The bank partition is routed to GDS with its timing ECO and signed off: rebuilt
 from a clean build on this machine (run r020), its whole `signoff` run gives SIGNOFF PASS at commit 9b4146d. The top
-is placed, but it has no routed database yet: with its edge pins moved beside the banks, global route no longer
-overflows over the banks, but after the clock tree it still overflows in the spine (run r022d). The top is also far
-over its cell ceiling. Testbench figures come from commit 65b19f1; layout figures from the run named in each row
-(`runs/index.rst` gives each run's commit).
+is placed with the crossbar's port outputs and the walker seeded at the middle of the spine, and its global route
+after the clock tree now converges (run r026); a copy with ten passes of global route and one iteration of detailed
+routing is being taken to GDS and the whole sign-off (run r026d), with its setup unrepaired after the tree. The top
+is also far over its cell ceiling. Testbench figures come from commit 65b19f1; layout figures from the run named in
+each row (`runs/index.rst` gives each run's commit).
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -63,9 +64,14 @@ Closed:
 - The staging entries' clock-gate enables come from a write register (commit fb4b3a6; -239.6 ps in run r021, no
   longer among the worst paths after the tree in r022).
 - The global route over the banks: the north and south pins stand in the side margins and channels, since the
-  router gives M7 almost no capacity over a bank (commit 4fc3ce3). No wire has to cross a bank now. After the tree
-  and ten passes the north row's overflow went from 9,066 (run r021) to 830 (run r022d); what the router still
-  puts there is spine wires spilt into the banks' edge gcells, which rose again in later passes (below).
+  router gives M7 almost no capacity over a bank (commit 4fc3ce3). No wire has to cross a bank now.
+- The port fronts' skid and dispatch clock gates open on registers only, with a hold path on the head (commit
+  0f55c89): after the tree every front's gate meets setup by at least 129.8 ps (run r024t; -199.2 ps in run r023t).
+- The spine's wires (finding R10, in part): global placement holds the crossbar's port output registers and the
+  walker at the middle of the spine (commit 5bb284d), and each bank column's read data is merged beside it (commit
+  65b19f1). Placed WNS went from -194.3 ps (run r024) to -30.4 ps, the busiest cut from 3,423 to 3,081 nets, and
+  global route after the tree from 11,767 (run r022d) to 936 over the overflowing gcells after ten passes (run
+  r026), converging.
 - The bank partition: routed, timing ECO on the routed database, GDS and its views, signed off with SIGNOFF PASS
   (again at commit 9b4146d). It rebuilds from a clean checkout with `make` (run r020) to the same figures as run
   r007.
@@ -77,36 +83,23 @@ Closed:
   checks, top synthesis, and early sign-off of both levels.
 
 Open, each in `signoff/pending` with its figure:
-- The top has not been routed. With the pins beside the banks, global route after the clock tree overflows in the
-  spine: the congestion report sums to 11,767 after ten of thirty passes and 18,142 after fifteen, where the run was
-  stopped as not converging, with passes of about ten minutes each (run r022d). At the spine's busiest cut, west of the middle, about 3,400 nets cross against about 4,100
-  east-west tracks, before detours and the clock tree's wires (run r022). The spine's height follows from 53%
-  utilization at 2.2:1, which the requirements fix, so fewer or shorter wires across that cut are needed (finding
-  R10, open).
-- Setup repair after the top's tree is slow at this size: 85 minutes moved about 760 cells and left WNS at -79.7 ps
-  and end-point TNS at -11.5 ns, unfinished (run r022).
-- With the core ports spread from the west margin to the east margin, logic that gathers from all ports spans the
-  die: placed WNS is -169.5 ps in run r023, and -267.7 ps after its tree, on paths from port 7's allocate grant to
-  the transmit handler.
-- The port fronts' clock gates missed after the tree: from the core's ``req_valid`` (-178.8 ps, run r022d) and,
-  once the skid gates took the registered ready instead (commit 9b4146d), from the pop (-199.2 ps) and still from
-  ``req_valid`` into the dispatch register's gate (-110.5 ps), both in run r023t. With the skid and dispatch gates
-  on registers only and a hold path on the head (commit 0f55c89), every front's gate meets setup after the tree
-  by at least 129.8 ps (run r024t), but the worst paths then lie elsewhere: the packer's credit flag (-240.7 ps)
-  and the crossbar buffers' port-free flags (-164.6 ps). Placed WNS moved between -50.3 and -194.3 ps over runs
-  r022 to r024 on paths that span the spine.
-- The top is over its cell ceiling: 79,078 cells at synthesis against 48,000. Staging (40 entries of 271 bits) and the
+- The top's global route was not run to its end: after ten passes it leaves a router total of 879 (run r026d), and
+  its detailed route ran one iteration only, so the routed top is not clean (run r026d).
+- The top's setup after the tree: -124.5 ps and TNS -41.7 ns at SS with no setup repair (run r026). The worst paths
+  are the crossbar buffers' free flags (eleven levels of logic through every buffer's held offers), bank 3's request
+  and ingress inputs from the west end, port 5's head skid entry and the packer's credit flag. Setup repair after the
+  tree runs at about six moves a minute at this size and once made a path worse (run r026), so it is not run.
+- Hold after the tree: 8,185 hold buffers leave -65.0 ps at one scan input of port 7's front (run r026).
+- The top is over its cell ceiling: 79,592 cells at synthesis against 48,000 (run r026). Staging (40 entries of 271 bits) and the
   response crossbar are about three quarters of it. A change that would keep segment data in the banks' SRAMs was
   reviewed and not adopted: it needs five fixes, three in the bank, and saves only 11,000 to 15,000 cells.
-- Hold after the top's tree has not been repaired since the chains were grouped by clock gate (run r020, before the
-  grouping: 12,057 hold buffers and -43.3 ps left).
 - Not run: the top's detailed routing, GDS and whole sign-off, flat timing with a routed top, the top's scan shift
   simulation on a final netlist, the top's IR drop with the bump feed points (`make top-power-sources` writes them),
   and RTL freeze.
 - Ingress does not accept interleaved headers. The interface requires each header in one piece; the protocol model's
   interleaved case (`tests/cases/murphi_pool_exhaustion_interleaved.case`) stalls the RTL and is not in the cases run.
-- The top's clock tree balances the banks as macros and puts the top's registers at about 631 ps against the banks'
-  clock pins at 296 to 319 ps (run r022); hanging the banks on the register tree afterwards failed (run r012). A
+- The top's clock tree balances the banks as macros and puts the top's registers at about 673 ps against the banks'
+  clock pins at 311 to 353 ps (run r026); hanging the banks on the register tree afterwards failed (run r012). A
   trunk along the spine that reaches the banks early is not built yet.
 - The four-state simulation runs on a synthesized netlist, because Icarus cannot elaborate the RTL.
 
