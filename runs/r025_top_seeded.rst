@@ -163,5 +163,18 @@ overflow at 879, most of it on M6, M4 and M2 in the spine:
 The congestion report after the stage sums to 775 (667 in the spine). Detailed routing started from that, with
 antenna repair left out and at most six iterations (``DETAILED_ROUTE_END_ITERATION = 6``). Its first iteration
 reached 20% in ten minutes with 27,238 violations and 23 GB of memory, so six iterations would have run for hours.
-It was stopped and started again with one iteration, to reach a routed top and the whole sign-off in this session,
-however dirty.
+It was stopped and started again with ``DETAILED_ROUTE_END_ITERATION = 1``, to reach a routed top and the whole
+sign-off sooner, however dirty. Pin access took 12 minutes and the first iteration 60 minutes on 15 threads (peak
+memory 36.7 GB), and left 169,619 violations:
+
+.. code-block:: text
+
+   Completing 100% with 141496 violations.
+   [INFO DRT-0199]   Number of violations = 169619.
+   Total wire length = 2332162 um.
+   Total number of vias = 2003929.
+   [INFO DRT-0195] Start 1st optimization iteration.
+
+That setting bounds the last iteration's number, not the count, so a second iteration followed. At the time of this
+record it was still running, with no routed database written yet; the top's GDS and whole sign-off are still to
+come.

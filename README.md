@@ -18,9 +18,10 @@ routed bank partition (96.12 x 68.04 um, run r007) is in `runs/images/bank_route
 The design is **not signed off**. The bank partition is routed to GDS with its timing ECO and signed off: rebuilt
 from a clean build on this machine (run r020), its whole `signoff` run gives SIGNOFF PASS at commit 9b4146d. The top
 is placed with the crossbar's port outputs and the walker seeded at the middle of the spine, and its global route
-after the clock tree now converges (run r026); a copy with ten passes of global route and one iteration of detailed
-routing is being taken to GDS and the whole sign-off (run r026d), with its setup unrepaired after the tree. The top
-is also far over its cell ceiling. Testbench figures come from commit 65b19f1; layout figures from the run named in
+after the clock tree now converges (run r026). A copy routed with ten passes of global route (router total 879) had
+169,619 violations after the first iteration of detailed routing and was still in its second when these figures
+were written (run r026d), so the top has no routed database, GDS or whole sign-off yet. Its setup after the tree is
+unrepaired. The top is also far over its cell ceiling. Testbench figures come from commit 65b19f1; layout figures from the run named in
 each row (`runs/index.rst` gives each run's commit).
 
 | Target | Limit | Measured | Source |
@@ -83,8 +84,8 @@ Closed:
   checks, top synthesis, and early sign-off of both levels.
 
 Open, each in `signoff/pending` with its figure:
-- The top's global route was not run to its end: after ten passes it leaves a router total of 879 (run r026d), and
-  its detailed route ran one iteration only, so the routed top is not clean (run r026d).
+- The top is not routed: global route after ten passes leaves a router total of 879, and detailed routing had
+  169,619 violations after its first iteration, with the second still running (run r026d).
 - The top's setup after the tree: -124.5 ps and TNS -41.7 ns at SS with no setup repair (run r026). The worst paths
   are the crossbar buffers' free flags (eleven levels of logic through every buffer's held offers), bank 3's request
   and ingress inputs from the west end, port 5's head skid entry and the packer's credit flag. Setup repair after the
