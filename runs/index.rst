@@ -34,7 +34,7 @@ r024      top, detailed placement        0f55c89     -194.3 ps    -8.55 ns   -11
 r024t     top, clock tree (no repair)    0f55c89     -240.7 ps    not run    not run   not run    not run not measured
 r025      top, global route (stopped)    0f55c89+    -240.7 ps    not run    not run   not run    not run not measured
 r026      top, global route (stopped)    5bb284d     -124.5 ps    -41.7 ns   -65.0 ps  936*       not run 15,567 um2
-r026d     top, detailed route (running)  f7112cf     not timed    not timed  not timed 879        169,619 not measured
+r026d     top, detailed route (stopped)  f7112cf     not timed    not timed  not timed 879        169,619 not measured
 r027      top, detailed placement        5bb284d+    -440.9 ps    -88.0 ns   -6.3 ps   75,826*    not run not measured
 ========= ============================== =========== ============ ========== ========= ========== ======= ===========
 

@@ -175,6 +175,11 @@ memory 36.7 GB), and left 169,619 violations:
    Total number of vias = 2003929.
    [INFO DRT-0195] Start 1st optimization iteration.
 
-That setting bounds the last iteration's number, not the count, so a second iteration followed. At the time of this
-record it was still running, with no routed database written yet; the top's GDS and whole sign-off are still to
-come.
+That setting bounds the last iteration's number, not the count, so a second iteration followed. It reached 20% in
+19 minutes with 154,447 violations, and it was stopped there, since with the fill, final report and GDS after it
+the whole sign-off could not have finished in this session. No routed database was written. The top's detailed
+route, GDS and whole sign-off are still to come; a clean detailed route needs a global route with no overflow
+first, so the spine's wires (R10) and the crossbar's free-flag path stay the next work.
+
+What was not run: setup repair after the tree, antenna repair, the fill and final stages, GDS, extraction, flat
+timing, the top's scan shift and IR drop, and every sign-off check of the routed top.

@@ -19,8 +19,8 @@ The design is **not signed off**. The bank partition is routed to GDS with its t
 from a clean build on this machine (run r020), its whole `signoff` run gives SIGNOFF PASS at commit 9b4146d. The top
 is placed with the crossbar's port outputs and the walker seeded at the middle of the spine, and its global route
 after the clock tree now converges (run r026). A copy routed with ten passes of global route (router total 879) had
-169,619 violations after the first iteration of detailed routing and was still in its second when these figures
-were written (run r026d), so the top has no routed database, GDS or whole sign-off yet. Its setup after the tree is
+169,619 violations after the first iteration of detailed routing, and its second iteration was stopped at 20%
+(run r026d), so the top has no routed database, GDS or whole sign-off yet. Its setup after the tree is
 unrepaired. The top is also far over its cell ceiling. Testbench figures come from commit 65b19f1; layout figures from the run named in
 each row (`runs/index.rst` gives each run's commit).
 
@@ -85,7 +85,7 @@ Closed:
 
 Open, each in `signoff/pending` with its figure:
 - The top is not routed: global route after ten passes leaves a router total of 879, and detailed routing had
-  169,619 violations after its first iteration, with the second still running (run r026d).
+  169,619 violations after its first iteration; the second was stopped at 20% with 154,447 (run r026d).
 - The top's setup after the tree: -124.5 ps and TNS -41.7 ns at SS with no setup repair (run r026). The worst paths
   are the crossbar buffers' free flags (eleven levels of logic through every buffer's held offers), bank 3's request
   and ingress inputs from the west end, port 5's head skid entry and the packer's credit flag. Setup repair after the
@@ -94,7 +94,7 @@ Open, each in `signoff/pending` with its figure:
 - The top is over its cell ceiling: 79,592 cells at synthesis against 48,000 (run r026). Staging (40 entries of 271 bits) and the
   response crossbar are about three quarters of it. A change that would keep segment data in the banks' SRAMs was
   reviewed and not adopted: it needs five fixes, three in the bank, and saves only 11,000 to 15,000 cells.
-- Not run: the top's detailed routing, GDS and whole sign-off, flat timing with a routed top, the top's scan shift
+- Not run: the top's detailed routing to its end, GDS and whole sign-off, flat timing with a routed top, the top's scan shift
   simulation on a final netlist, the top's IR drop with the bump feed points (`make top-power-sources` writes them),
   and RTL freeze.
 - Ingress does not accept interleaved headers. The interface requires each header in one piece; the protocol model's
