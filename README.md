@@ -80,6 +80,10 @@ Closed:
   arrivals across the levels, utilization, aspect ratio and channels, SLVT share (`make signoff` runs them after the
   command; each is shown to fail on a bad input by its `-bad` target).
 - The top's floorplan and scan check (`make check-top-floorplan`) passes on the run r022, r023 and r024 placements.
+- RTL freeze at commit 65b19f1 (`runs/rtl_freeze.rst`): all standard cells and register files of both levels take
+  52,353.8 um2 (the top after its tree in run r026, the routed bank of run r020), which at 53% and 2.2:1 gives a core
+  of 466.2 x 211.9 um; the floorplan's 468.45 x 212.22 um stands. Later RTL changes need a reason from a report, a
+  review finding or a failing test.
 - CI: lint, testbench and mutants at both levels, the bank through global placement with its floorplan and scan
   checks, top synthesis, and early sign-off of both levels.
 
@@ -95,8 +99,8 @@ Open, each in `signoff/pending` with its figure:
   response crossbar are about three quarters of it. A change that would keep segment data in the banks' SRAMs was
   reviewed and not adopted: it needs five fixes, three in the bank, and saves only 11,000 to 15,000 cells.
 - Not run: the top's detailed routing to its end, GDS and whole sign-off, flat timing with a routed top, the top's scan shift
-  simulation on a final netlist, the top's IR drop with the bump feed points (`make top-power-sources` writes them),
-  and RTL freeze.
+  simulation on a final netlist, and the top's IR drop with the bump feed points (`make top-power-sources` writes
+  them).
 - Ingress does not accept interleaved headers. The interface requires each header in one piece; the protocol model's
   interleaved case (`tests/cases/murphi_pool_exhaustion_interleaved.case`) stalls the RTL and is not in the cases run.
 - The top's clock tree balances the banks as macros and puts the top's registers at about 673 ps against the banks'
