@@ -27,7 +27,10 @@ export BANK_SYNTH_STAT ?= $(TOP_ROOT)/build/hcs_bank/reports/asap7/hcs_bank/base
 export BANK_FINAL_REPORT ?= $(TOP_ROOT)/build/hcs_bank/logs/asap7/hcs_bank/base/6_report.json
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/hcs_bank.lef
 export ADDITIONAL_LIBS = $(BANK_VIEWS)/hcs_bank_slow.lib
-export GDS_ALLOW_EMPTY = hcs_bank
+# The GDS takes the routed bank's own layout, whose register files are the kit's empty
+# fakeregfile cells.
+export ADDITIONAL_GDS = $(TOP_ROOT)/build/hcs_bank/results/asap7/hcs_bank/base/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # Libraries and corners
 # LVT comes first, so flops and clock buffers are LVT, and SLVT is left for critical paths.
