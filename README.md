@@ -17,12 +17,14 @@ routed bank partition (96.12 x 68.04 um, run r007) is in `runs/images/bank_route
 
 The design is **not signed off**. The bank partition is routed to GDS with its timing ECO and signed off: rebuilt
 from a clean build on this machine (run r020), its whole `signoff` run gives SIGNOFF PASS at commit 9b4146d. The top
-is placed with the crossbar's port outputs and the walker seeded at the middle of the spine, and its global route
-after the clock tree now converges (run r026). A copy routed with ten passes of global route (router total 879) had
-169,619 violations after the first iteration of detailed routing, and its second iteration was stopped at 20%
-(run r026d), so the top has no routed database, GDS or whole sign-off yet. Its setup after the tree is
-unrepaired. The top is also far over its cell ceiling. Testbench figures come from commit 65b19f1; layout figures from the run named in
-each row (`runs/index.rst` gives each run's commit).
+is routed to GDS, but dirty: one iteration of detailed routing left 169,619 violations, nearly all in the spine
+(run r026d), and its first whole `signoff` run, at commit 8c5c044, ended in SIGNOFF FAIL. That run passed lock,
+design, bench, coverage, mutants, gatesim, equiv, structure, crossings, placement, grid, macros, power, parasitics,
+corners, sdc, constrained and exceptions; it failed or left open size, slack, electrical, clocks, lvs, drc, ir, rtl
+and routing, each now in `signoff/pending` with its figure (`runs/r026d_top_routed.rst`). The spine that the fixed
+outline leaves is short of horizontal tracks where the most nets cross it; a denser bank that leaves a taller spine
+is being tried (run r028). The top is also far over its cell ceiling. Testbench figures come from commit 65b19f1;
+layout figures from the run named in each row (`runs/index.rst` gives each run's commit).
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -44,11 +46,17 @@ each row (`runs/index.rst` gives each run's commit).
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS | rebuilt bank (r020), at 9b4146d |
 | Top setup slack at SS, placed | within 5% of 941 ps | -30.4 ps, TNS -0.12 ns | r026 (commit 5bb284d) |
 | Top setup slack at SS, after the clock tree | at least 0 | -124.5 ps, TNS -41.7 ns, with hold repair and no setup repair (missed) | r026 |
-| Top global-route overflow | 0 | after the tree 4,069 over the overflowing gcells after 5 passes and 936 after 10, converging; stopped at the twelfth of 30 (missed) | r026 |
-| Utilization, both levels | 53% of final cells | 51.0% with the placed top and the routed bank | own script, r026 |
-| Channels between banks | at most 12 um | 11.74 to 11.88 um | own script, r026 |
-| SLVT share | at most 28% | 6.1% | own script, r026 placement and the rebuilt bank |
-| Scan chains | at most 700 flops | bank 474 to 475 (final netlist); placed top 69 to 607 | own scan shift simulation (bank), r026 stitch log (top) |
+| Top setup and hold slack, extracted | at least 0 | setup -556.0 ps at SS (5,504 endpoints), hold -116.3 ps at FF, on the dirty route (missed) | sign-off of r026d at 8c5c044 |
+| Top global-route overflow | 0 | router total 879 after ten of thirty passes (missed) | r026d |
+| Top detailed-route violations | 0 | 169,619 after one iteration, 99% of the reported markers in the spine (missed) | r026d |
+| Top DRC and LVS | clean | 27 of 30 DRC items fail; 2,847 shorts (missed) | sign-off of r026d at 8c5c044 |
+| Top IR drop, bump-fed | at most 2.5% | 5.81% VDD, 6.37% VSS (missed) | sign-off of r026d at 8c5c044 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL | r026d at 8c5c044 |
+| Flat timing across both levels | bank budgets met | setup -676.0 ps at SS, hold -116.4 ps at FF; every bank boundary over budget (missed) | own script on r026d |
+| Utilization, both levels | 53% of final cells | 52.7% with the routed top and bank | own script, r026d |
+| Channels between banks | at most 12 um | 11.74 to 11.88 um | own script, r026d |
+| SLVT share | at most 28% | 6.0% over both levels | own script, r026d and the rebuilt bank |
+| Scan chains | at most 700 flops | 105 chains of 69 to 607, all shifted (top final netlist with the banks') | own scan shift simulation, r026d |
 | Control outputs known after reset | all | all 23 | own four-state simulation |
 
 ## What is closed and open
@@ -80,6 +88,8 @@ Closed:
   arrivals across the levels, utilization, aspect ratio and channels, SLVT share (`make signoff` runs them after the
   command; each is shown to fail on a bad input by its `-bad` target).
 - The top's floorplan and scan check (`make check-top-floorplan`) passes on the run r022, r023 and r024 placements.
+- The top's scan shift simulation on its final netlist, with the banks' (run r026d): 105 chains of 69 to 607 flops,
+  all shifted. Utilization (52.7%) and SLVT share (6.0%) measured on the routed top.
 - RTL freeze at commit 65b19f1 (`runs/rtl_freeze.rst`): all standard cells and register files of both levels take
   52,353.8 um2 (the top after its tree in run r026, the routed bank of run r020), which at 53% and 2.2:1 gives a core
   of 466.2 x 211.9 um; the floorplan's 468.45 x 212.22 um stands. Later RTL changes need a reason from a report, a
@@ -88,24 +98,33 @@ Closed:
   checks, top synthesis, and early sign-off of both levels.
 
 Open, each in `signoff/pending` with its figure:
-- The top is not routed: global route after ten passes leaves a router total of 879, and detailed routing had
-  169,619 violations after its first iteration; the second was stopped at 20% with 154,447 (run r026d).
-- The top's setup after the tree: -124.5 ps and TNS -41.7 ns at SS with no setup repair (run r026). The worst paths
-  are the crossbar buffers' free flags (eleven levels of logic through every buffer's held offers), bank 3's request
-  and ingress inputs from the west end, port 5's head skid entry and the packer's credit flag. Setup repair after the
-  tree runs at about six moves a minute at this size and once made a path worse (run r026), so it is not run.
-- Hold after the tree: 8,185 hold buffers leave -65.0 ps at one scan input of port 7's front (run r026).
-- The top is over its cell ceiling: 79,592 cells at synthesis against 48,000 (run r026). Staging (40 entries of 271 bits) and the
-  response crossbar are about three quarters of it. A change that would keep segment data in the banks' SRAMs was
-  reviewed and not adopted: it needs five fixes, three in the bank, and saves only 11,000 to 15,000 cells.
-- Not run: the top's detailed routing to its end, GDS and whole sign-off, flat timing with a routed top, the top's scan shift
-  simulation on a final netlist, and the top's IR drop with the bump feed points (`make top-power-sources` writes
-  them).
+- The top's routing (run r026d): global route stopped after ten of thirty passes with a router total of 879, and
+  one iteration of detailed routing left 169,619 violations, 59,321 of the 59,671 reported markers in the spine,
+  most where 2,700 to 3,081 nets cross it. Sign-off then finds 2,847 shorts (lvs) and fails 27 of 30 DRC items.
+  The outline is fixed by the requirements (53% at 2.2:1), so the spine's tracks must come from lower banks or
+  fewer nets across the spine.
+- The top's timing on that route: setup -556.0 ps at SS (5,504 endpoints), hold -116.3 ps at FF, 4,137 pins over
+  the slew limit, and clock slew up to 422.8 ps at TT and port-register skew of 112 ps at SS at port 6's front.
+  Before routing, after the tree, setup was -124.5 ps (run r026): the crossbar buffers' free flags (eleven levels
+  of logic through every buffer's held offers), bank 3's request and ingress inputs, port 5's head skid entry and
+  the packer's credit flag. Setup repair after the tree runs at about six moves a minute at this size and once
+  made a path worse (run r026), so it is not run.
+- Flat timing across both levels on that route (own script): setup -676.0 ps at SS and hold -116.4 ps at FF, and
+  every bank boundary over its budget. The top's registers are clocked at 151.6 to 970.7 ps (mean 808.9) against
+  the banks' 651.9 to 776.2 ps at SS.
+- IR drop with the bump feed points: 5.81% on VDD and 6.37% on VSS against 2.5%, worst inside banks 2 and 4 (the
+  bank alone drops 0.38%). The analysis draws 467 mW over the 0.101 mm2 die, 4.6 W/mm2; the top's grid is not yet
+  reworked for that density.
+- The rtl check: 476 of 24,111 registers' next states differ from the RTL or are unmatched, in egress staging,
+  the walker's context and the packer's slots, while equiv and gatesim pass. The cause is not yet found.
+- The top is over its cell ceiling: 79,592 cells at synthesis against 48,000 (run r026). Staging (40 entries of 271
+  bits) and the response crossbar are about three quarters of it. A change that would keep segment data in the
+  banks' SRAMs was reviewed and not adopted: it needs five fixes, three in the bank, and saves only 11,000 to
+  15,000 cells.
 - Ingress does not accept interleaved headers. The interface requires each header in one piece; the protocol model's
   interleaved case (`tests/cases/murphi_pool_exhaustion_interleaved.case`) stalls the RTL and is not in the cases run.
-- The top's clock tree balances the banks as macros and puts the top's registers at about 673 ps against the banks'
-  clock pins at 311 to 353 ps (run r026); hanging the banks on the register tree afterwards failed (run r012). A
-  trunk along the spine that reaches the banks early is not built yet.
+- The top's clock tree balances the banks as macros; a trunk along the spine that reaches the banks early is not
+  built yet, and hanging the banks on the register tree afterwards failed (run r012).
 - The four-state simulation runs on a synthesized netlist, because Icarus cannot elaborate the RTL.
 
 ## Using the repository
