@@ -81,7 +81,8 @@ lvs          FAIL     2,847 shorts between nets
 drc          FAIL     27 of 30 items, 16,732 markers in judged rules (M4 bends and spacing the most)
 ir           FAIL     5.81% on VDD and 6.37% on VSS against 2.5%, worst inside banks 2 and 4
 rtl          FAIL     476 of 24,111 registers' next states differ or are unmatched (egress staging, walker, packer)
-levels       FAIL     the bank's PASS report predates a change to a file of its bench (``rtl/hcs_port_front.sv``)
+levels       FAIL     the bank's PASS report predates a change to a file of its bench (``rtl/hcs_port_front.sv``);
+                      the bank's whole run, repeated at commit 18a5c3d, gives SIGNOFF PASS with the same figures
 record       error    ``runs/signoff.csv`` has no row for the top yet
 ============ ======== =========================================================================================
 

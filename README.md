@@ -16,12 +16,15 @@ routed bank partition (96.12 x 68.04 um, run r007) is in `runs/images/bank_route
 ## Status
 
 The design is **not signed off**. The bank partition is routed to GDS with its timing ECO and signed off: rebuilt
-from a clean build on this machine (run r020), its whole `signoff` run gives SIGNOFF PASS at commit 9b4146d. The top
+from a clean build on this machine (run r020), its whole `signoff` run gives SIGNOFF PASS at commit 9b4146d, and again at commit 18a5c3d with the
+same figures. The top
 is routed to GDS, but dirty: one iteration of detailed routing left 169,619 violations, nearly all in the spine
 (run r026d), and its first whole `signoff` run, at commit 8c5c044, ended in SIGNOFF FAIL. That run passed lock,
 design, bench, coverage, mutants, gatesim, equiv, structure, crossings, placement, grid, macros, power, parasitics,
-corners, sdc, constrained and exceptions; it failed or left open size, slack, electrical, clocks, lvs, drc, ir, rtl
-and routing, each now in `signoff/pending` with its figure (`runs/r026d_top_routed.rst`). The spine that the fixed
+corners, sdc, constrained, exceptions and goals; it failed or left open size, routing, slack, electrical, clocks, lvs,
+drc, ir and rtl, each now in `signoff/pending` with its figure (`runs/r026d_top_routed.rst`), and record (the top
+has no row in `runs/signoff.csv` yet) and levels (the bank's PASS report predated a change to a file of its bench; the bank's whole run was
+repeated at 18a5c3d and passes). The spine that the fixed
 outline leaves is short of horizontal tracks where the most nets cross it; a denser bank that leaves a taller spine
 is being tried (run r028). The top is also far over its cell ceiling. Testbench figures come from commit 65b19f1;
 layout figures from the run named in each row (`runs/index.rst` gives each run's commit).
@@ -43,7 +46,7 @@ layout figures from the run named in each row (`runs/index.rst` gives each run's
 | Bank hold slack at FF, extracted | at least 0 | +7.2 ps | sign-off of the rebuilt bank (r020) at 9b4146d |
 | Bank IR drop | at most 0.5% | 0.380% | sign-off of the rebuilt bank (r020) at 9b4146d |
 | Bank DRC and LVS | clean | clean | sign-off of the rebuilt bank (r020) at 9b4146d |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS | rebuilt bank (r020), at 9b4146d |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS | rebuilt bank (r020), at 9b4146d and 18a5c3d |
 | Top setup slack at SS, placed | within 5% of 941 ps | -30.4 ps, TNS -0.12 ns | r026 (commit 5bb284d) |
 | Top setup slack at SS, after the clock tree | at least 0 | -124.5 ps, TNS -41.7 ns, with hold repair and no setup repair (missed) | r026 |
 | Top setup and hold slack, extracted | at least 0 | setup -556.0 ps at SS (5,504 endpoints), hold -116.3 ps at FF, on the dirty route (missed) | sign-off of r026d at 8c5c044 |
