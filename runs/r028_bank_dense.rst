@@ -1,0 +1,43 @@
+Run r028: a denser bank, for a taller spine
+===========================================
+
+Run r026d showed that the top's spine runs out of horizontal tracks where the most nets cross it
+(``runs/r026d_top_routed.rst``). The outline is fixed at RTL freeze (53% at 2.2:1), and the banks' width is fixed
+by four banks and three channels across it, so the spine can only grow if the banks grow shorter. The bank's
+floorplan sets its height from the placed cell area at a target density (``BANK_TARGET_DENSITY``, 0.57 in the
+committed flow). Run r028 builds the bank at 0.65 to see whether it still routes and meets timing there.
+
+It ran the committed flow at commit 18a5c3d in a folder of its own, with the density on make's command line:
+``make bank-place bank-cts bank-grt bank-route bank-final bank-eco BANK_WORK=build/hcs_bank_d65 BANK_CPUS=8-14
+BANK_TARGET_DENSITY=0.65``. The committed flow is unchanged.
+
+========================================= ==================== ====================
+Figure                                    r020 (0.57)          r028 (0.65)
+========================================= ==================== ====================
+Die                                       96.12 x 68.04 um     96.12 x 63.72 um
+Placed design area (cells and SRAMs)      3,948 um2, 64%       3,978 um2, 69%
+Placed setup at SS / hold at FF           +44.2 ps / -11.4 ps  +35.6 ps / -10.3 ps
+After the tree: setup at SS / hold at FF  +23.5 ps / +9.8 ps   +15.5 ps / +9.6 ps
+Detailed-route violations by iteration    9,232, 1,654, 1,459, 12,192, 2,807, 2,083,
+                                          56, 6, 5, 5, 0       242, 23, 11, 11, 0
+========================================= ==================== ====================
+
+(The r020 figures are the flow's own, from its logs in ``build/hcs_bank``.)
+
+Detailed routing converged to no violations after eight iterations, in 2 hours 30 minutes on 8 threads (7 CPUs,
+shared for part of the time with a CI dry run), against about an hour for r020. The flow's final report on the
+routed database, before the timing ECO, gives setup -139.2 ps (TNS -579.5 ps) at SS and hold -5.8 ps at FF,
+against -52.1 ps before the ECO in run r007 and -34.5 ps after it in run r020 (the flow's own figures; sign-off
+gave +7.5 ps to the r020 bank). Its drop, fed over the bank's M6 pins, is 0.46% on VDD and 0.55% on VSS. The
+timing ECO stage (``bank-eco``) was still running when the session's records were written, so r028 has no GDS,
+views or sign-off yet.
+
+The routed bank of run r028, before its ECO:
+
+.. image:: images/bank_route_r028.png
+
+The denser bank routes, but loses about 90 ps of setup before the ECO. Whether the ECO recovers it decides if
+the top can take the lower banks.
+
+Each bank 4.32 um lower leaves the top's spine 8.64 um taller, 84.8 um against 76.1 (11% more horizontal tracks),
+in the same outline.
