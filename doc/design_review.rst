@@ -113,8 +113,11 @@ Packet header context store: plan, section Protocol models.
        its busiest cut against about 4,100 east-west tracks (r022). With the crossbar's port output registers and
        the walker seeded at the middle of the spine, and each bank column's read data merged beside it (r026), the
        busiest cut carries 3,081 nets, the placement's probe ends at a total overflow of 11 after ten passes, and
-       global route after the tree sums to 4,069 after five passes and 936 after ten, converging. The finding
-       stays open until the top is detail-routed.
+       global route after the tree sums to 4,069 after five passes and 936 after ten, converging. Detail-routed
+       with one iteration (r026d), the top is left with 169,619 violations, 59,321 of the 59,671 reported markers
+       in the spine and most where the most nets cross it: the finding stands. A bank built at 65% target density
+       routes and would leave an 84.8 um spine (r028), at a setup cost still to be closed. The finding stays
+       open.
    * - Same-row read and write
      - A load of lane 2 of segment 0x123 from port 1 and a store to lane 0 of the same segment from port 4 are
        granted in the same cycle. The SRAM returns every bit of a row written on the same edge inverted, so the
