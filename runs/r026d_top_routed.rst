@@ -92,8 +92,11 @@ reset's own register, and an entry for shift mode matched nothing, since that mo
 empty bank cell in the GDS); it was stopped and run again once those were mended.
 
 The drop analysis draws 467 mW over the 0.101 mm2 die, 4.6 W/mm2, with each bank at the 48.79 mW of its own run:
-the grid was sized for less. The rtl finding is not understood yet; equiv (final against synthesized netlist) and
-gatesim pass, so it lies between the RTL and the synthesized netlist's registers in the egress staging and packer.
+the grid was sized for less. The rtl finding is not settled; equiv (final against synthesized netlist) and gatesim
+pass, so it lies between the RTL and the synthesized netlist's registers in the egress staging and packer. In the
+final netlist the staging's link array (40 entries of 6 bits) is named ``link[0..4][0..47]``, so the netlist's
+``link[1][0]`` holds entry 8 while the RTL's is entry 1: a likely cause, read from the netlist's names and not yet
+confirmed by a run with kept register names.
 
 The project's own checks on the routed top
 ------------------------------------------

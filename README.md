@@ -119,7 +119,9 @@ Open, each in `signoff/pending` with its figure:
   bank alone drops 0.38%). The analysis draws 467 mW over the 0.101 mm2 die, 4.6 W/mm2; the top's grid is not yet
   reworked for that density.
 - The rtl check: 476 of 24,111 registers' next states differ from the RTL or are unmatched, in egress staging,
-  the walker's context and the packer's slots, while equiv and gatesim pass. The cause is not yet found.
+  the walker's context and the packer's slots, while equiv and gatesim pass. A likely cause: the final netlist
+  names the staging's link array (40 entries of 6 bits) link[0..4][0..47], so registers of different entries
+  share names with the RTL's. Not yet confirmed or mended in synthesis.
 - The top is over its cell ceiling: 79,592 cells at synthesis against 48,000 (run r026). Staging (40 entries of 271
   bits) and the response crossbar are about three quarters of it. A change that would keep segment data in the
   banks' SRAMs was reviewed and not adopted: it needs five fixes, three in the bank, and saves only 11,000 to
