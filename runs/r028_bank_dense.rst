@@ -29,15 +29,18 @@ shared for part of the time with a CI dry run), against about an hour for r020. 
 routed database, before the timing ECO, gives setup -139.2 ps (TNS -579.5 ps) at SS and hold -5.8 ps at FF,
 against -52.1 ps before the ECO in run r007 and -34.5 ps after it in run r020 (the flow's own figures; sign-off
 gave +7.5 ps to the r020 bank). Its drop, fed over the bank's M6 pins, is 0.46% on VDD and 0.55% on VSS. The
-timing ECO stage (``bank-eco``) was still running when the session's records were written, so r028 has no GDS,
-views or sign-off yet.
+timing ECO stage (``bank-eco``), timing against the extracted wires of that report, started at -129.9 ps setup and
+-5.8 ps hold and reached +13.2 ps and +5.0 ps after its repair (a buffer on each of 8 clock nets, then setup and hold repair),
+with 325 nets to reroute. Its detailed route was in its first iteration (2,049 violations at 90%) when the
+session's records were written, so r028 has no routed ECO database, GDS, views or sign-off yet.
 
 The routed bank of run r028, before its ECO:
 
 .. image:: images/bank_route_r028.png
 
-The denser bank routes, but loses about 90 ps of setup before the ECO. Whether the ECO recovers it decides if
-the top can take the lower banks.
+The denser bank routes, and loses about 90 ps of setup before the ECO, which its repair recovers on the routed
+parasitics. Whether the rerouted ECO database keeps that, and passes sign-off, decides if the top can take the lower
+banks.
 
 Each bank 4.32 um lower leaves the top's spine 8.64 um taller, 84.8 um against 76.1 (11% more horizontal tracks),
 in the same outline.

@@ -26,7 +26,8 @@ drc, ir and rtl, each now in `signoff/pending` with its figure (`runs/r026d_top_
 has no row in `runs/signoff.csv` yet) and levels (the bank's PASS report predated a change to a file of its bench; the bank's whole run was
 repeated at 18a5c3d and passes). The spine that the fixed
 outline leaves is short of horizontal tracks where the most nets cross it; a bank built denser, which would
-leave the spine 84.8 um tall instead of 76.1, routes clean but loses about 90 ps of setup before its ECO (run r028). The top is also far over its cell ceiling. Testbench figures come from commit 65b19f1;
+leave the spine 84.8 um tall instead of 76.1, routes clean and loses about 90 ps of setup before its ECO, which the ECO's repair recovers (+13.2 ps) before
+its rerouting, not finished (run r028). The top is also far over its cell ceiling. Testbench figures come from commit 65b19f1;
 layout figures from the run named in each row (`runs/index.rst` gives each run's commit).
 
 | Target | Limit | Measured | Source |
