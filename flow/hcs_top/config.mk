@@ -49,6 +49,8 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 941
+# Register arrays keep one word an entry (canonicalize.tcl says why).
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/hcs_top/canonicalize.tcl
 
 # Floorplan
 # floorplan.tcl derives the outline from both levels' synthesized areas. The utilization here
