@@ -40,6 +40,12 @@ foreach net [$block getNets] {
   }
 }
 
+# Start the incremental global route ahead of every edit
+# In run r028 eight clock splits came before the incremental route started, and the ECO ended with
+# unrouted nets. Started first, the incremental route sees every net that the edits create.
+remove_fillers
+global_route -start_incremental
+
 # Split clock leaves whose far sinks are slow
 # Sign-off limits a clock pin's slew to 60 ps at TT. The leaf whose five far sinks read 64.5 ps
 # there read 78.5 ps at SS (run r007), so sinks above 70 ps at SS get a buffer of their own.
@@ -70,8 +76,6 @@ dict for {net pins} $slow_sinks {
 # Repair setup, then hold without losing setup
 # The HB delay cells are freed as in the clock tree step.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-remove_fillers
-global_route -start_incremental
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
 detailed_placement
@@ -98,7 +102,9 @@ puts "eco: $changed nets rerouted"
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
+  design_is_routed -verbose
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
+  error "eco: the design has unrouted nets (database in 5_4_eco_unrouted.odb)"
 }
 
 # Fill and connect the supplies again
