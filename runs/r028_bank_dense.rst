@@ -38,9 +38,29 @@ The routed bank of run r028, before its ECO:
 
 .. image:: images/bank_route_r028.png
 
-The denser bank routes, and loses about 90 ps of setup before the ECO, which its repair recovers on the routed
-parasitics. Whether the rerouted ECO database keeps that, and passes sign-off, decides if the top can take the lower
-banks.
+The ECO, run again
+------------------
 
-Each bank 4.32 um lower leaves the top's spine 8.64 um taller, 84.8 um against 76.1 (11% more horizontal tracks),
-in the same outline.
+The interrupted ECO was run again from the same routed database (``make bank-eco``, same settings, 8 threads on
+CPUs 7 to 14). Its repair gave the same figures (+13.2 ps setup, +5.0 ps hold, 325 nets to reroute), and its
+detailed route reached no violations after about an hour; then the stage stopped with ``eco: the design has
+unrouted nets`` and wrote no database. The eight clock splits had been inserted before the incremental global
+route started, so the likely cause is that the nets they create were not in it (run r020's ECO had made one split
+and routed). The
+stage now starts the incremental route before any edit (commit 53874cd), and the third attempt routed: 2,431, 414,
+304, 21, 4, 1, 1 and 0 violations in eight iterations (67 minutes on 8 threads), then fill and the final report.
+
+============================================ ==================== ====================
+Flow's final report (own extraction)         r020 after its ECO   r028 after its ECO
+============================================ ==================== ====================
+Setup at SS, worst / total                   -34.5 ps             -26.4 ps / -26.4 ps
+Hold at FF, worst / total                    not recorded         -1.7 ps / -10.3 ps
+============================================ ==================== ====================
+
+The flow's own drop analysis, fed over the bank's M6 pins, gives 2.87 mV (0.41%) on VDD. The GDS and the three views followed (``make bank-gds bank-views``). The abstract differs from the one written
+before the ECO only in the height of the obstructions over the bank, 63.383 um against 63.239 (the ECO's wires
+reach higher); pins and outline are the same.
+
+Each bank 4.32 um lower would leave the top's spine 8.64 um taller in the same outline, 84.8 um against 76.1. The
+outline grows with the bank's routed cell area, though, which the denser bank raised from 2,984.4 to 3,064.4 um2
+(before its ECO), so run r029 has a spine of 86.4 um (``runs/r029_top_grid.rst``).

@@ -44,7 +44,10 @@ export CORE_UTILIZATION = 40
 export FOOTPRINT_TCL = $(BANK_FLOW)/hcs_bank/floorplan.tcl
 export BANK_WIDTH_UM = 96.12
 export BANK_CORE_MARGIN_UM = 1.08
-export BANK_TARGET_DENSITY = 0.57
+# At 0.65 the bank is 63.72 um tall (68.04 at 0.57), which leaves the top's spine 86.4 um
+# between the bank rows: the top's detailed route ran out of horizontal tracks there (run r026d).
+# The denser bank still routes clean and its ECO recovers its setup (run r028).
+export BANK_TARGET_DENSITY = 0.65
 export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO = 0 0

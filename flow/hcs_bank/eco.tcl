@@ -73,6 +73,11 @@ dict for {net pins} $slow_sinks {
   incr split
 }
 
+# Repair slew and capacitance
+# After run r028's ECO, sign-off found 29 pins over the slew limit at SS (worst 0.474 ns against
+# 0.32, at a hold buffer's input), which nothing after the tree had repaired.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+
 # Repair setup, then hold without losing setup
 # The HB delay cells are freed as in the clock tree step.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
@@ -81,6 +86,7 @@ repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
 detailed_placement
 check_placement -verbose
 report_eco_slack repaired
+report_check_types -max_slew -max_capacitance -violators
 
 # Destroy the wires of every net whose pins changed or moved
 set changed 0

@@ -63,9 +63,9 @@ export TOP_CORE_MARGIN_UM = 1.08
 export TOP_CHANNEL_MIN_UM = 2.16
 export TOP_CHANNEL_MAX_UM = 12
 # The outline holds the final cells of both levels at 53%: the routed bank's own, and the top's
-# synthesized cells grown as the bank's grew. That leaves a spine of about 77 um. Sized from
-# synthesized areas alone, the spine was 50 um and global route overflowed along its whole
-# length (runs r005 and r008).
+# synthesized cells grown as the bank's grew. With the bank at 0.65 target density that leaves a
+# spine of 86.4 um (run r029; 76.1 um with the bank at 0.57). Sized from synthesized areas alone,
+# the spine was 50 um and global route overflowed along its whole length (runs r005 and r008).
 export TOP_SPINE_MIN_UM = 50
 export TOP_OUTLINE_FIT ?= 0
 # Rows stop 6 um east and west of each bank, so channels up to 12 um have no rows and
