@@ -116,8 +116,11 @@ Packet header context store: plan, section Protocol models.
        global route after the tree sums to 4,069 after five passes and 936 after ten, converging. Detail-routed
        with one iteration (r026d), the top is left with 169,619 violations, 59,321 of the 59,671 reported markers
        in the spine and most where the most nets cross it: the finding stands. A bank built at 65% target density
-       routes and would leave an 84.8 um spine (r028), at a setup cost still to be closed. The finding stays
-       open.
+       routes (r028) and leaves an 86.4 um spine (r029). The top grid's via stacks had closed 33% of the spine's
+       M4 tracks and 31% of its M6 tracks to long wires, unseen by global route; with the rails on M3 straps both
+       are about 10% (r029b). Global route then converges with no overflow, and the first detailed-route
+       iteration leaves 77,928 violations, most on M2 and M3 under the spine's cells, and the second was at
+       53,056 when it was stopped (r029b). The finding stays open.
    * - Same-row read and write
      - A load of lane 2 of segment 0x123 from port 1 and a store to lane 0 of the same segment from port 4 are
        granted in the same cycle. The SRAM returns every bit of a row written on the same edge inverted, so the

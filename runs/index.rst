@@ -38,6 +38,7 @@ r026d     top, routed, whole sign-off    8c5c044     -556.0 ps    -836.2 ns  -11
 r027      top, detailed placement        5bb284d+    -440.9 ps    -88.0 ns   -6.3 ps   75,826*    not run not measured
 r028      bank (0.65), routed            18a5c3d+    -139.2 ps    -579.5 ps  -5.8 ps   0          0       not measured
 r028      bank (0.65), ECO               53874cd     -26.4 ps     -26.4 ps   -1.7 ps   0          0       not measured
+r028      bank (0.65), second ECO        6477b52     -96.5 ps     -96.5 ps   +5.0 ps   0          0       not measured
 r029      top, clock tree                20f7b49+    -165.3 ps    -71.5 ns   -27.9 ps  not run    not run not measured
 r029b     top, detailed route (1 iter.)  53874cd+    not timed    not timed  not timed 0          77,928  not measured
 ========= ============================== =========== ============ ========== ========= ========== ======= ===========

@@ -64,3 +64,18 @@ reach higher); pins and outline are the same.
 Each bank 4.32 um lower would leave the top's spine 8.64 um taller in the same outline, 84.8 um against 76.1. The
 outline grows with the bank's routed cell area, though, which the denser bank raised from 2,984.4 to 3,064.4 um2
 (before its ECO), so run r029 has a spine of 86.4 um (``runs/r029_top_grid.rst``).
+
+A second ECO round
+------------------
+
+Sign-off of the first round's database (``make bank-signoff``, stopped after 25 minutes, before drc, mutants and
+gatesim had ended) failed slack, with setup -37.4 ps at SS on one input path (``rq_index[10]`` to a queue's
+``head_egress_match``) and hold -1.7 ps at FF at 13 register-file write inputs, and electrical, with 29 pins over
+the slew limit at SS (worst 0.474 ns against 0.32, at a hold buffer's input). Lock, placement, grid, size,
+structure, design, crossings, lvs, macros, equiv, routing, rtl, parasitics, corners, power, bench, coverage and
+ir passed. The ECO stage now repairs slew and capacitance first (commit 6477b52), and a second round on the
+first round's database found 18 slew violations (9 buffers), one setup endpoint (two cells resized) and 68 hold
+endpoints (63 buffers), reaching +6.8 ps and +5.1 ps; 483 nets were rerouted, clean after seven iterations
+(2,339, 294, 227, 29, 21, 12, 12, 0). The flow's final report after it reads setup -96.5 ps at one endpoint and
+hold +5.0 ps, so the rerouting cost that endpoint about 100 ps. Its sign-off was started at the end of the
+session and is not recorded here.

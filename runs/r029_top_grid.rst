@@ -43,18 +43,18 @@ r020) at 53% and 2.2:1: die 475.04 x 216.00 um (r026d: 470.61 x 214.38), spine 8
 against 76.1, channels 11.81 um. The top synthesizes to 78,798 cells (r026: 79,592). The floorplan and scan check
 passes (105 chains; the top's 41 of 69 to 603 flops).
 
-============================================== ================ ================
-Figure (flow's own, SS setup, FF hold)         r026             r029
-============================================== ================ ================
-Placed setup WNS / TNS                         -30.4 / -0.12 ns -27.7 / -0.25 ns
-Placed hold                                    -5.7 ps          +0.7 ps
-Banks' clock pins after the tree               310.9-353.4 ps   320.0-343.6 ps
-Top registers' mean clock arrival              672.6 ps         660.5 ps
-Hold endpoints before repair                   10,204           10,978
-Hold buffers inserted                          8,185            8,038
-Setup WNS / TNS after the tree and hold repair -124.5 / -41.7 ns -165.3 / -71.5 ns
-Hold after repair                              -65.0 ps         -27.9 ps
-============================================== ================ ================
+============================================== ==================== ====================
+Figure (flow's own, SS setup, FF hold)         r026                 r029
+============================================== ==================== ====================
+Placed setup WNS / TNS                         -30.4 ps / -0.12 ns  -27.7 ps / -0.25 ns
+Placed hold                                    -5.7 ps              +0.7 ps
+Banks' clock pins after the tree               310.9-353.4 ps       320.0-343.6 ps
+Top registers' mean clock arrival              672.6 ps             660.5 ps
+Hold endpoints before repair                   10,204               10,978
+Hold buffers inserted                          8,185                8,038
+Setup WNS / TNS after the tree and hold repair -124.5 ps / -41.7 ns -165.3 ps / -71.5 ns
+Hold after repair                              -65.0 ps             -27.9 ps
+============================================== ==================== ====================
 
 Nets across north-south cuts of the placement (nets with pins on both sides):
 
@@ -103,3 +103,43 @@ on 7 threads (r026d: a router total of 879 after ten passes, stopped there):
 
 The router's capacity still leaves the grid's small pads out, so it promises about 10% more M4 and M6 in the
 spine than the detailed router can use, against a third more in r026d.
+
+Run r029b: detailed route
+-------------------------
+
+``make top-route`` with ``DETAILED_ROUTE_END_ITERATION = 5`` and ``SKIP_ANTENNA_REPAIR_POST_DRT = 1``, 12 threads on
+CPUs 0 to 11 (shared for its first 30 minutes with the bank's ECO on CPUs 7 to 14). Pin access took 6 minutes,
+the first iteration 50 minutes (peak 35.8 GB), and it left 77,928 violations against r026d's 169,619:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      0      0      0      0      0      1      0      0      0      0      0      0
+   Cut Spacing          0      0      0      1      0      0      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0      0   1341      0    806      0     92      0     60      0
+   EOL                  0      0   3333      0   1526      0   1013      0    205      0     30      0      3
+   Metal Spacing      697      0   2138      0   1481      0   2393      0    720      0   2153      0      7
+   Recheck             23      0   6934      0   4737      0   1661      0    453      0     82      0     26
+   Short                0      1   7707    637   4170    124   2765    127    729      5   2369      2      7
+   eolKeepOut           0      0  15637      0   5335      0   5108      0   1127      0    153      0      9
+
+Against r026d, M4's violations fell from 40,663 to 12,941 and M6's stayed at about 4,800 (4,827 and 4,787),
+while M2 (35,749 against 59,399) and M3 (17,249 against 42,059) keep most of what is left: where cells crowd the spine, their pins' access
+on M2 and M3 is now what the router fights over. The second iteration brought the count down to 70,283 at 20%,
+64,013 at 30% and 53,056 at 60% of its work (r026d's second iteration: 154,447 at 20%). It was stopped there,
+after 34 minutes, to free the memory and CPUs for the bank's second ECO round and CI, so r029b has no routed
+database; the stage would have written one after its sixth iteration, beyond the session.
+
+The tree of r029b after the grid was rebuilt (cells grey, banks blue):
+
+.. image:: images/top_cts_r029b.png
+
+What the runs decided
+---------------------
+
+The lower bank and the grid without pads over M4 and M6 halve the first iteration's violations, and global route
+now converges with no overflow, but the second iteration removes about a third of them, so at about an hour an
+iteration the top would need many hours of detailed routing, and it may not converge. What is left lies mostly on
+M2 and M3, under the spine's cells. The next runs have to take load off the spine's cells and pins: the 8,038
+hold buffers (5,170 of r026's hold chains end at a scan input, from the tree's skew between neighbouring flops of
+a chain), and the spine's placement density, which global placement sets at the middle.

@@ -7,28 +7,36 @@ partitions (`hcs_bank`, five fakeregfile_128x64 SRAMs each) under a top level (`
 distribution, the response crossbar, the ingress writer, the egress walker and packer, and the control registers.
 The target is ASAP7 at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C.
 
-![Placed top level](runs/images/top_place_r026.png)
+![Top level after its clock tree](runs/images/top_cts_r029b.png)
 
-The picture shows the placed top of run r026 (470.6 x 214.4 um): the two rows of four banks, the south row
-mirrored, and the top's cells in the 76.1 um spine between them and near the edge pins in the side margins. The
-routed bank partition (96.12 x 68.04 um, run r007) is in `runs/images/bank_route_r007.png`.
+The picture shows the top of run r029b after its clock tree (475.0 x 216.0 um): the two rows of four banks, the
+south row mirrored, and the top's cells in the 86.4 um spine between them and near the edge pins in the side
+margins. The bank partition is 96.12 x 63.72 um at its 0.65 target density (run r028; its routed picture before
+its ECO is `runs/images/bank_route_r028.png`).
 
 ## Status
 
-The design is **not signed off**. The bank partition is routed to GDS with its timing ECO and signed off: rebuilt
-from a clean build on this machine (run r020), its whole `signoff` run gives SIGNOFF PASS at commit 9b4146d, and again at commit 18a5c3d with the
-same figures. The top
-is routed to GDS, but dirty: one iteration of detailed routing left 169,619 violations, nearly all in the spine
-(run r026d), and its first whole `signoff` run, at commit 8c5c044, ended in SIGNOFF FAIL. That run passed lock,
-design, bench, coverage, mutants, gatesim, equiv, structure, crossings, placement, grid, macros, power, parasitics,
-corners, sdc, constrained, exceptions and goals; it failed or left open size, routing, slack, electrical, clocks, lvs,
-drc, ir and rtl, each now in `signoff/pending` with its figure (`runs/r026d_top_routed.rst`), and record (the top
-has no row in `runs/signoff.csv` yet) and levels (the bank's PASS report predated a change to a file of its bench; the bank's whole run was
-repeated at 18a5c3d and passes). The spine that the fixed
-outline leaves is short of horizontal tracks where the most nets cross it; a bank built denser, which would
-leave the spine 84.8 um tall instead of 76.1, routes clean and loses about 90 ps of setup before its ECO, which the ECO's repair recovers (+13.2 ps) before
-its rerouting, not finished (run r028). The top is also far over its cell ceiling. Testbench figures come from commit 65b19f1;
-layout figures from the run named in each row (`runs/index.rst` gives each run's commit).
+The design is **not signed off**. The bank partition is now built at 0.65 target density (run r028), 63.72 um
+tall, so that the top's spine is 86.4 um instead of 76.1. It routes clean and has had two timing ECO rounds on the
+routed database; the sign-off of the first round's database (stopped before drc, mutants and gatesim had ended)
+failed slack (setup -37.4 ps at one input path, hold -1.7 ps at 13 register-file inputs) and electrical (29 pins
+over the slew limit), which the second round repaired on the flow's own parasitics (+6.8 ps, +5.1 ps), and after
+its rerouting the flow's final report reads setup -96.5 ps at one endpoint and hold +5.0 ps. The bank's whole
+sign-off at this density has not passed yet; both misses stand in `signoff/pending`. The 0.57 bank (run r020) had
+SIGNOFF PASS at commits 9b4146d and 18a5c3d.
+
+The top's last whole `signoff` run is that of run r026d at commit 8c5c044: routed, but dirty (one iteration of
+detailed routing left 169,619 violations, nearly all in the spine), SIGNOFF FAIL. It passed lock, design, bench,
+coverage, mutants, gatesim, equiv, structure, crossings, placement, grid, macros, power, parasitics, corners, sdc,
+constrained, exceptions and goals; it failed or left open size, routing, slack, electrical, clocks, lvs, drc, ir
+and rtl, each in `signoff/pending` with its figure (`runs/r026d_top_routed.rst`), and record. Since then (runs
+r029 and r029b, `runs/r029_top_grid.rst`): synthesis keeps the register arrays' entries apart, and the rtl check
+passes on the synthesized netlist; the grid's via pads, which had closed a third of the spine's M4 and M6 tracks
+to long wires unseen by global route, now close about 10%; and on the lower bank global route converges with no
+overflow, and the first detailed-route iteration leaves 77,928 violations (r026d: 169,619), most on M2 and M3.
+The top is not yet routed clean and has not been signed off again. It is also far over its cell ceiling.
+Testbench figures come from commit 65b19f1; layout figures from the run named in each row (`runs/index.rst` gives
+each run's commit).
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -48,11 +56,12 @@ layout figures from the run named in each row (`runs/index.rst` gives each run's
 | Bank IR drop | at most 0.5% | 0.380% | sign-off of the rebuilt bank (r020) at 9b4146d |
 | Bank DRC and LVS | clean | clean | sign-off of the rebuilt bank (r020) at 9b4146d |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS | rebuilt bank (r020), at 9b4146d and 18a5c3d |
+| Bank sign-off at 0.65 density | SIGNOFF PASS | slack and electrical failed after the first ECO round; second round not yet signed off (missed) | r028 |
 | Top setup slack at SS, placed | within 5% of 941 ps | -30.4 ps, TNS -0.12 ns | r026 (commit 5bb284d) |
 | Top setup slack at SS, after the clock tree | at least 0 | -124.5 ps, TNS -41.7 ns, with hold repair and no setup repair (missed) | r026 |
 | Top setup and hold slack, extracted | at least 0 | setup -556.0 ps at SS (5,504 endpoints), hold -116.3 ps at FF, on the dirty route (missed) | sign-off of r026d at 8c5c044 |
-| Top global-route overflow | 0 | router total 879 after ten of thirty passes (missed) | r026d |
-| Top detailed-route violations | 0 | 169,619 after one iteration, 99% of the reported markers in the spine (missed) | r026d |
+| Top global-route overflow | 0 | 0 after the tree, on the lower bank and the M3 grid | r029b |
+| Top detailed-route violations | 0 | 77,928 after one iteration, 53,056 at 60% of the second, when stopped (missed) | r029b |
 | Top DRC and LVS | clean | 27 of 30 DRC items fail; 2,847 shorts (missed) | sign-off of r026d at 8c5c044 |
 | Top IR drop, bump-fed | at most 2.5% | 5.81% VDD, 6.37% VSS (missed) | sign-off of r026d at 8c5c044 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL | r026d at 8c5c044 |
@@ -105,8 +114,14 @@ Open, each in `signoff/pending` with its figure:
 - The top's routing (run r026d): global route stopped after ten of thirty passes with a router total of 879, and
   one iteration of detailed routing left 169,619 violations, 59,321 of the 59,671 reported markers in the spine,
   most where 2,700 to 3,081 nets cross it. Sign-off then finds 2,847 shorts (lvs) and fails 27 of 30 DRC items.
-  The outline is fixed by the requirements (53% at 2.2:1), so the spine's tracks must come from lower banks or
-  fewer nets across the spine.
+  The outline is fixed by the requirements (53% at 2.2:1), so the spine's tracks must come from lower banks,
+  fewer nets across the spine, or a grid that leaves them free. Runs r028 to r029b did the first and the third:
+  the bank at 0.65 target density leaves an 86.4 um spine, and with the rails on M3 straps the grid's via pads
+  close about 10% of the spine's M4 and M6 tracks to long wires instead of 33% and 31%. Global route then
+  converges with no overflow, and the first detailed-route iteration leaves 77,928 violations, most on M2 and M3
+  under the spine's cells; the second was at 53,056 when it was stopped (`runs/r029_top_grid.rst`). At about an
+  hour an iteration that does not converge within a session, so the spine's cells and pins (8,038 hold buffers,
+  most on scan inputs) are the next load to take off.
 - The top's timing on that route: setup -556.0 ps at SS (5,504 endpoints), hold -116.3 ps at FF, 4,137 pins over
   the slew limit, and clock slew up to 422.8 ps at TT and port-register skew of 112 ps at SS at port 6's front.
   Before routing, after the tree, setup was -124.5 ps (run r026): the crossbar buffers' free flags (eleven levels
@@ -117,12 +132,14 @@ Open, each in `signoff/pending` with its figure:
   every bank boundary over its budget. The top's registers are clocked at 151.6 to 970.7 ps (mean 808.9) against
   the banks' 651.9 to 776.2 ps at SS.
 - IR drop with the bump feed points: 5.81% on VDD and 6.37% on VSS against 2.5%, worst inside banks 2 and 4 (the
-  bank alone drops 0.38%). The analysis draws 467 mW over the 0.101 mm2 die, 4.6 W/mm2; the top's grid is not yet
-  reworked for that density.
-- The rtl check: 476 of 24,111 registers' next states differ from the RTL or are unmatched, in egress staging,
-  the walker's context and the packer's slots, while equiv and gatesim pass. A likely cause: the final netlist
-  names the staging's link array (40 entries of 6 bits) link[0..4][0..47], so registers of different entries
-  share names with the RTL's. Not yet confirmed or mended in synthesis.
+  bank alone drops 0.38%). The analysis draws 467 mW over the 0.101 mm2 die, 4.6 W/mm2, for which the grid was not
+  sized. The M8 and M9 straps now stand at 5.4 um a rail instead of 10.8 (commit 20f7b49); no routed top has been
+  analysed with them yet.
+- The rtl check on the routed top of r026d: 476 of 24,111 registers' next states differ from the RTL or are
+  unmatched, in egress staging, the walker's context and the packer's slots. Synthesis had merged the staging's
+  40 link writes into wide ports, so the netlist named the links link[0..4][0..47]. Synthesis now maps register
+  arrays one word an entry (commit 20f7b49), and the rtl check passes on run r029's synthesized netlist (six of the
+  allocator's compare points rest on 20,000 random cycles, not a proof); no routed top carries that netlist yet.
 - The top is over its cell ceiling: 79,592 cells at synthesis against 48,000 (run r026). Staging (40 entries of 271
   bits) and the response crossbar are about three quarters of it. A change that would keep segment data in the
   banks' SRAMs was reviewed and not adopted: it needs five fixes, three in the bank, and saves only 11,000 to
