@@ -16,14 +16,7 @@ its ECO is `runs/images/bank_route_r028.png`).
 
 ## Status
 
-The design is **not signed off**. The bank partition is now built at 0.65 target density (run r028), 63.72 um
-tall, so that the top's spine is 86.4 um instead of 76.1. It routes clean and has had two timing ECO rounds on the
-routed database; the sign-off of the first round's database (stopped before drc, mutants and gatesim had ended)
-failed slack (setup -37.4 ps at one input path, hold -1.7 ps at 13 register-file inputs) and electrical (29 pins
-over the slew limit), which the second round repaired on the flow's own parasitics (+6.8 ps, +5.1 ps), and after
-its rerouting the flow's final report reads setup -96.5 ps at one endpoint and hold +5.0 ps. The bank's whole
-sign-off at this density has not passed yet; both misses stand in `signoff/pending`. The 0.57 bank (run r020) had
-SIGNOFF PASS at commits 9b4146d and 18a5c3d.
+The design is **not signed off**. The bank partition is built at 0.65 target density, 63.72 um tall, so that the top's spine is 86.4 um instead of 76.1. Rebuilt from a clean build folder at commit c0b0fd0 with two timing ECO rounds on the routed database (run r031, `runs/r030_r031_rebuild.rst`), its whole sign-off passes drc, lvs, equiv, electrical, gatesim, ir, mutants and the rest, and fails on three counts, each in `signoff/pending`: slack (setup -8.2 ps at SS at one endpoint; hold met), clocks (port skew 75.0 ps against 47.05 at 15 of 3,468 port registers, and one clock pin at 61.1 ps of slew at TT against 60) and record (the recorded areas are the 0.57 bank's). The 0.57 bank (run r020) had SIGNOFF PASS at commits 9b4146d and 18a5c3d. The top, rebuilt on the new bank's views (run r030), reaches global route with no overflow; it has not been routed in detail since run r029b.
 
 The top's last whole `signoff` run is that of run r026d at commit 8c5c044: routed, but dirty (one iteration of
 detailed routing left 169,619 violations, nearly all in the spine), SIGNOFF FAIL. It passed lock, design, bench,
