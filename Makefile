@@ -135,7 +135,10 @@ ci:
 .PHONY: all handoff signoff top-signoff
 
 all:
-	$(MAKE) --no-print-directory bank-place bank-cts bank-grt bank-route bank-final bank-eco bank-gds bank-views
+	$(MAKE) --no-print-directory bank-place bank-cts bank-grt bank-route bank-final bank-eco
+	# A second ECO round: the first one's rerouting left setup -115.0 ps at SS and two slew misses (run r031).
+	$(MAKE) --no-print-directory bank-eco
+	$(MAKE) --no-print-directory bank-gds bank-views
 	$(MAKE) --no-print-directory top-place top-cts top-grt top-route top-final top-gds
 	$(MAKE) --no-print-directory handoff
 
