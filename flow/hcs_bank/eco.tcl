@@ -46,32 +46,101 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# Split clock leaves whose far sinks are slow
+# Give the slow sinks of a clock net a driver of their own, at the same level of the tree
 # Sign-off limits a clock pin's slew to 60 ps at TT. The leaf whose five far sinks read 64.5 ps
-# there read 78.5 ps at SS (run r007), so sinks above 70 ps at SS get a buffer of their own.
-set clock_slew_limit 70.0
+# there read 78.5 ps at SS (run r007), so sinks above 65 ps at SS are moved to a clone of their
+# net's driver, placed among them and fed from the driver's own input. In run r031 such sinks got
+# a buffer of their own below the driver instead, and that extra stage clocked their port
+# registers up to 75 ps after the rest, over the sign-off port-skew limit. A larger driver alone
+# does not serve: the worst sinks of this bank sit 45 um from their driver and stayed at 159 ps
+# with it. A clock gate is upsized instead, since a clone would need its enable too.
+set clock_slew_limit 65.0
+set clock_upsize {
+  ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+  ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+}
+proc worst_clock_pin_slew {} {
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  return [format "%.1f ps at %s" $worst $worst_pin]
+}
 set slow_sinks [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
   if {[get_property $pin slew_max_rise] > $clock_slew_limit} {
     dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
   }
 }
-set split 0
+puts "eco: worst clock pin slew at SS before the clock edits [worst_clock_pin_slew]"
+set cloned 0
+set upsized 0
+set dbu [$block getDbUnitsPerMicron]
 dict for {net pins} $slow_sinks {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach pin $pins {
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  set driver [get_pins -of_objects [get_nets $net] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    puts "eco: clock net $net, [llength $pins] sinks over $clock_slew_limit ps, no single driving cell pin; left alone"
+    continue
   }
-  set dbu [$block getDbUnitsPerMicron]
-  set location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
-  puts "eco: clock net $net, [llength $pins] sinks over $clock_slew_limit ps, buffer at $location"
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net] -load_pins $pins -location $location \
-    -buffer_name clock_split_$split -net_name clock_split_net_$split
-  incr split
+  set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set master [$driver_inst getMaster]
+  if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+    set input_net NULL
+    foreach iterm [$driver_inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      }
+    }
+    if {$input_net eq "NULL"} {
+      error "eco: clock driver [$driver_inst getName] has no input net"
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {int($sum_x / [llength $pins])}]
+    set y [expr {int($sum_y / [llength $pins])}]
+    set clone [odb::dbInst_create $block $master "clock_clone_$cloned"]
+    set clone_net [odb::dbNet_create $block "clock_clone_net_$cloned"]
+    $clone_net setSigType CLOCK
+    foreach iterm [$clone getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $input_net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $clone_net
+      }
+    }
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    puts [format "eco: clock net %s, %d sinks over %.0f ps moved to clock_clone_%d (%s) at %.2f %.2f um" \
+      $net [llength $pins] $clock_slew_limit $cloned [$master getName] [expr {double($x) / $dbu}] \
+      [expr {double($y) / $dbu}]]
+    incr cloned
+  } elseif {[dict exists $clock_upsize [$master getName]]} {
+    set bigger [dict get $clock_upsize [$master getName]]
+    replace_cell [get_cells -of_objects $driver] $bigger
+    puts "eco: clock net $net, [llength $pins] sinks over $clock_slew_limit ps, gate [$driver_inst getName]\
+      [$master getName] -> $bigger"
+    incr upsized
+  } else {
+    puts "eco: clock net $net, [llength $pins] sinks over $clock_slew_limit ps, driver [$master getName]; left alone"
+  }
 }
+global_connect
+puts "eco: $cloned clock drivers cloned, $upsized clock gates upsized"
 
 # Repair slew and capacitance
 # After run r028's ECO, sign-off found 29 pins over the slew limit at SS (worst 0.474 ns against

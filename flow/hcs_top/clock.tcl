@@ -28,6 +28,32 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts [format "Mean top register clock arrival %.1f ps over %d registers" \
   [expr {$register_total / $register_count}] $register_count]
 
+# Order the scan chains by clock leaf
+# Tried on the bank's built tree (4_cts.odb of the bank at commit 38a02be, hold already repaired): the
+# leaf changes along its 8 chains fell from 2,925 to 665, 2,067 hold buffers were left driving
+# nothing, and 128 scan inputs were left under zero hold slack at FF.
+proc scan_input_hold {} {
+  set misses 0
+  set worst 1e9
+  foreach pin [get_pins -hierarchical */SI] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF"} {
+      continue
+    }
+    if {$slack < 0} {
+      incr misses
+    }
+    set worst [expr {min($worst, $slack)}]
+  }
+  return [format "%d scan inputs under zero hold slack at FF, worst %.1f ps" $misses $worst]
+}
+if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH)} {
+  puts "Before the scan restitch: [scan_input_hold]"
+  source $::env(TOP_FLOW)/common/scan_restitch.tcl
+  estimate_parasitics -placement
+  puts "After the scan restitch: [scan_input_hold]"
+}
+
 # Free the hold delay cells
 # The platform bars every *xp* cell, the HB delay cells too, and the banks' ports and the
 # scan chains need padding at thousands of endpoints.

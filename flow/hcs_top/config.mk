@@ -103,6 +103,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Placement and scan
 # The top's own chains take scan ports 64 to 104: forty on clk, then one on pclk.
 export PLACE_DENSITY_LB_ADDON = 0.15
+# One site of padding on each side of every cell, in global and detailed placement: the first
+# detailed-route iteration of run r029b left 35,749 violations on M2 and 17,249 on M3, under the
+# spine's cells, where their pins' access is what the router fights over.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = 41
@@ -111,6 +116,8 @@ export SCAN_FIRST_PORT = 64
 export SCAN_DOMAIN_CHAINS = clk 40 pclk 1
 # Chains keep each clock gate's flops together (scan_stitch.tcl says why).
 export SCAN_GROUP_BY_GATE = 1
+# Once the tree is built, each chain's flops are ordered by clock leaf (scan_restitch.tcl says why).
+export SCAN_RESTITCH ?= 1
 # The port output registers and the walker are seeded at the middle of the spine and held there
 # through global placement (seed.tcl says why); the hook after it frees them and stitches scan.
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/hcs_top/seed.tcl
