@@ -56,8 +56,15 @@ bank-final:
 	$(BANK_ORFS) do-finish
 
 # Timing ECO on the routed bank against its extracted wires, then the final stage again
+# A round whose router stops on a pin without access (DRT-1231) is run again in a new session, with
+# the nets that the router named on its access list (eco.tcl says why), up to twice.
 bank-eco:
-	$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hcs_bank/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(BANK_RESULTS)/5_4_eco_access_nets.txt
+	$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hcs_bank/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || \
+	  { test -s $(BANK_RESULTS)/5_4_eco_access_nets.txt && cp $(BANK_RESULTS)/5_route_before_eco.odb $(BANK_RESULTS)/5_route.odb && \
+	    $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hcs_bank/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_retry1; } || \
+	  { test -s $(BANK_RESULTS)/5_4_eco_access_nets.txt && cp $(BANK_RESULTS)/5_route_before_eco.odb $(BANK_RESULTS)/5_route.odb && \
+	    $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hcs_bank/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_retry2; }
 	$(BANK_ORFS) do-finish
 
 bank-gds:

@@ -157,8 +157,27 @@ check_placement -verbose
 report_eco_slack repaired
 report_check_types -max_slew -max_capacitance -violators
 
-# Destroy the wires of every net whose pins changed or moved
+# Destroy the wires of every net whose pins changed or moved, and of the nets on the access list
+# (nets that the router named in an earlier session of this round, below)
+set access_list $::env(RESULTS_DIR)/5_4_eco_access_nets.txt
+set access_nets {}
+if {[file exists $access_list]} {
+  set stream [open $access_list]
+  set access_nets [split [string trim [read $stream]] \n]
+  close $stream
+}
 set changed 0
+foreach name $access_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name from the access list"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    puts "eco: wires of $name destroyed (access list)"
+    incr changed
+  }
+}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -175,7 +194,44 @@ puts "eco: $changed nets rerouted"
 
 # Route the changed nets
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+# The router can stop with DRT-1231 (a pin without an access point) on a net that no edit touched,
+# as in the second round of run r033 (a scan-enable pin beside moved cells). The nets that it names
+# are added to the access list, and the make recipe runs the ECO again in a new session, which
+# destroys their wires with the changed nets' before routing. Routed again in the same session
+# instead, run r033's second round ended with 545 violations that sixty iterations did not clear.
+set drt_log $::env(LOG_DIR)/5_4_eco_drt.log
+if {[catch {tee -file $drt_log [list detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error "eco: detailed route failed: $message"
+  }
+  set stream [open $drt_log]
+  set text [read $stream]
+  close $stream
+  set named {}
+  foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      set pin_name [string map {\\ ""} $pin_name]
+      set split [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no instance for the pin $pin_name that the router names"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    if {$net ne "NULL"} {
+      lappend named [$net getName]
+    }
+  }
+  if {[llength $named] == 0} {
+    error "eco: the router stopped on DRT-1231 and named no net"
+  }
+  set stream [open $access_list a]
+  puts $stream [join $named \n]
+  close $stream
+  error "eco: the router stopped on DRT-1231; [llength $named] nets added to $access_list, for a new session"
+}
 if {![design_is_routed]} {
   design_is_routed -verbose
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb

@@ -1,7 +1,8 @@
-# Placement picture
+# Layout picture of a stage's database (TOP_IMAGE_STAGE, 3_place unless set)
 
+set stage [expr {[info exists ::env(TOP_IMAGE_STAGE)] ? $::env(TOP_IMAGE_STAGE) : "3_place"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design $stage.odb $stage.sdc
 
 # Show cells, macros and pins without the supply straps
 gui::set_display_controls "Nets/Power" visible false
@@ -14,6 +15,6 @@ gui::set_display_controls "Misc/Scale bar" visible true
 set die [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
   [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-set image $::env(REPORTS_DIR)/3_place.png
+set image $::env(REPORTS_DIR)/$stage.png
 save_image -area $area -width 2000 $image
-puts "Placement picture: $image"
+puts "Layout picture: $image"

@@ -92,10 +92,11 @@ top-early:
 check-top-floorplan:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_top_floorplan.tcl RUN_LOG_NAME_STEM=check_top_floorplan
 
-# Picture of the placed top
+# Picture of the placed top (TOP_IMAGE_STAGE = 5_2_route, say, for another stage's database)
+TOP_IMAGE_STAGE ?= 3_place
 top-image:
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hcs_top/image.tcl \
-	  RUN_LOG_NAME_STEM=3_place_image OPENROAD_CMD='openroad -gui -exit -no_init -threads $(TOP_THREADS)'
+	  TOP_IMAGE_STAGE=$(TOP_IMAGE_STAGE) RUN_LOG_NAME_STEM=$(TOP_IMAGE_STAGE)_image OPENROAD_CMD='openroad -gui -exit -no_init -threads $(TOP_THREADS)'
 
 clean-top:
 	rm -rf $(TOP_WORK)

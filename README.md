@@ -16,7 +16,7 @@ its ECO is `runs/images/bank_route_r028.png`).
 
 ## Status
 
-The design is **not signed off**. The bank partition is built at 0.65 target density, 63.72 um tall, so that the top's spine is 86.4 um instead of 76.1. Rebuilt from a clean build folder at commit c0b0fd0 with two timing ECO rounds on the routed database (run r031, `runs/r030_r031_rebuild.rst`), its whole sign-off passes drc, lvs, equiv, electrical, gatesim, ir, mutants and the rest, and fails on three counts, each in `signoff/pending`: slack (setup -8.2 ps at SS at one endpoint; hold met), clocks (port skew 75.0 ps against 47.05 at 15 of 3,468 port registers, and one clock pin at 61.1 ps of slew at TT against 60) and record (the recorded areas are the 0.57 bank's). The 0.57 bank (run r020) had SIGNOFF PASS at commits 9b4146d and 18a5c3d. The top, rebuilt on the new bank's views (run r030), reaches global route with no overflow; it has not been routed in detail since run r029b.
+The design is **not signed off**. The bank partition is built at 0.65 target density, 63.72 um tall, so that the top's spine is 86.4 um instead of 76.1. Rebuilt again from a clean build folder (run r033, `runs/r032_r033_clones_and_chains.rst`), with an ECO whose clock edits now clone the driver of a slow clock sink instead of adding a stage below it, its whole sign-off passes the clocks check (port skew 44.5 ps against 47.05 at SS, clock slew 48.0 ps at TT; run r031: 75.0 and 61.1 ps), drc, lvs, equiv, gatesim, ir, mutants and the rest, and fails on three counts, each in `signoff/pending`: slack (setup -156.5 ps at SS at 51 endpoints, through a hold cell that the second ECO round put at a request input; hold met), electrical (another of that round's hold cells, 24.5 fF and 0.473 ns of slew) and record (the recorded areas are the 0.57 bank's). The 0.57 bank (run r020) had SIGNOFF PASS at commits 9b4146d and 18a5c3d. The top, rebuilt on the new bank's views with its scan chains ordered by clock leaf after the tree and its cells padded by a site (run r032), reaches global route with no overflow; its first two detailed-route iterations leave 75,572 and then 24,893 violations (run r029b: 77,928 after the first).
 
 The top's last whole `signoff` run is that of run r026d at commit 8c5c044: routed, but dirty (one iteration of
 detailed routing left 169,619 violations, nearly all in the spine), SIGNOFF FAIL. It passed lock, design, bench,
@@ -49,12 +49,12 @@ each run's commit).
 | Bank IR drop | at most 0.5% | 0.380% | sign-off of the rebuilt bank (r020) at 9b4146d |
 | Bank DRC and LVS | clean | clean | sign-off of the rebuilt bank (r020) at 9b4146d |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS | rebuilt bank (r020), at 9b4146d and 18a5c3d |
-| Bank sign-off at 0.65 density | SIGNOFF PASS | slack and electrical failed after the first ECO round; second round not yet signed off (missed) | r028 |
+| Bank sign-off at 0.65 density | SIGNOFF PASS | SIGNOFF FAIL: slack (-156.5 ps at SS), electrical (one hold cell), record; clocks pass (missed) | r033, commit 9fc6039 with the ECO route retry |
 | Top setup slack at SS, placed | within 5% of 941 ps | -30.4 ps, TNS -0.12 ns | r026 (commit 5bb284d) |
 | Top setup slack at SS, after the clock tree | at least 0 | -124.5 ps, TNS -41.7 ns, with hold repair and no setup repair (missed) | r026 |
 | Top setup and hold slack, extracted | at least 0 | setup -556.0 ps at SS (5,504 endpoints), hold -116.3 ps at FF, on the dirty route (missed) | sign-off of r026d at 8c5c044 |
-| Top global-route overflow | 0 | 0 after the tree, on the lower bank and the M3 grid | r029b |
-| Top detailed-route violations | 0 | 77,928 after one iteration, 53,056 at 60% of the second, when stopped (missed) | r029b |
+| Top global-route overflow | 0 | 0 after the tree, on the lower bank and the M3 grid | r029b, r030, r032 |
+| Top detailed-route violations | 0 | 75,572 after one iteration, 24,893 after two (missed) | r032 (r029b: 77,928 after one) |
 | Top DRC and LVS | clean | 27 of 30 DRC items fail; 2,847 shorts (missed) | sign-off of r026d at 8c5c044 |
 | Top IR drop, bump-fed | at most 2.5% | 5.81% VDD, 6.37% VSS (missed) | sign-off of r026d at 8c5c044 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL | r026d at 8c5c044 |
