@@ -143,7 +143,10 @@ ci:
 
 all:
 	$(MAKE) --no-print-directory bank-place bank-cts bank-grt bank-route bank-final bank-eco
-	# A second ECO round: the first one's rerouting left setup -115.0 ps at SS and two slew misses (run r031).
+	# Two more ECO rounds: each round's rerouting leaves misses that only the next extraction shows
+	# (run r031: -115.0 ps at SS and two slew misses after the first; run r033: -156.5 ps and one
+	# hold cell over its limits after the second, -53.3 ps after the third).
+	$(MAKE) --no-print-directory bank-eco
 	$(MAKE) --no-print-directory bank-eco
 	$(MAKE) --no-print-directory bank-gds bank-views
 	$(MAKE) --no-print-directory top-place top-cts top-grt top-route top-final top-gds

@@ -89,7 +89,26 @@ only the wires of the last extraction are annotated, and learns its true load on
 round. The ECO's placement estimate of that path (``estimate_parasitics -placement`` alone on the
 same database) reads the design at -5.4 ps, so the estimate does not see the detour either.
 
-RESULT_BANK3
+Third ECO round
+~~~~~~~~~~~~~~~
+
+``make bank-eco bank-gds bank-views bank-signoff`` once more on the second round's database. The ECO
+log read setup -145.6 ps at SS before (the second round's final report), +10.2 ps after repair,
+hold +5.2 ps, 138 nets rerouted, and the route was clean after its sixth stubborn-tiles iteration
+(no DRT-1231). The sign-off summary line:
+
+::
+
+  SIGNOFF FAIL hcs_bank (not signed off): 25 passed; failed: electrical; open: slack, record;
+  not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Electrical now passes every item and reads as failed only because its pending row no longer matches
+a miss; that row is removed. Clocks pass (port skew 44.2 ps at SS, 42.5 ps at TT, 41.4 ps at FF;
+clock slew 47.9 ps at TT). Setup is -53.3 ps at SS at 210 of 8,330 endpoints (-5.0 ns in all), all
+from ``g_port[3].u_queue.head_egress_match`` through ``wire7849``, a BUFx8 repeater with 64 loads,
+and an AO222x2 (196 ps) to the register files' write data (``u_lane2.u_mem/wdata_in[31]``, and the
+same bit of lanes 0 and 1 and of the metadata file); hold is +5.1 ps at FF. The cell area is
+3,087.9 um2. ``make all`` now runs three ECO rounds, as this run was built.
 
 Run r032: the top with chains by clock leaf and padded cells
 ------------------------------------------------------------
@@ -174,7 +193,8 @@ What the runs decided
 * An ECO round whose router stops on DRT-1231 is repeated in a new session with the named nets'
   wires destroyed up front, not routed again in the same session.
 * The bank's ECO still trades one round's misses for the next: its hold cells are timed without
-  their wires until the next extraction. RESULT_BANK_NEXT
+  their wires until the next extraction. A third round took the bank from -156.5 to -53.3 ps
+  and cleared electrical, but moved the miss to the register files' write data.
 * Padding and chains by leaf leave the top's first iteration where it was and its second about 8%
   better at the same point; the spine's routing is not solved by them. Two iterations now fit in
   80 minutes, so the next top run can go further in one session.

@@ -16,7 +16,7 @@ its ECO is `runs/images/bank_route_r028.png`).
 
 ## Status
 
-The design is **not signed off**. The bank partition is built at 0.65 target density, 63.72 um tall, so that the top's spine is 86.4 um instead of 76.1. Rebuilt again from a clean build folder (run r033, `runs/r032_r033_clones_and_chains.rst`), with an ECO whose clock edits now clone the driver of a slow clock sink instead of adding a stage below it, its whole sign-off passes the clocks check (port skew 44.5 ps against 47.05 at SS, clock slew 48.0 ps at TT; run r031: 75.0 and 61.1 ps), drc, lvs, equiv, gatesim, ir, mutants and the rest, and fails on three counts, each in `signoff/pending`: slack (setup -156.5 ps at SS at 51 endpoints, through a hold cell that the second ECO round put at a request input; hold met), electrical (another of that round's hold cells, 24.5 fF and 0.473 ns of slew) and record (the recorded areas are the 0.57 bank's). The 0.57 bank (run r020) had SIGNOFF PASS at commits 9b4146d and 18a5c3d. The top, rebuilt on the new bank's views with its scan chains ordered by clock leaf after the tree and its cells padded by a site (run r032), reaches global route with no overflow; its first two detailed-route iterations leave 75,572 and then 24,893 violations (run r029b: 77,928 after the first).
+The design is **not signed off**. The bank partition is built at 0.65 target density, 63.72 um tall, so that the top's spine is 86.4 um instead of 76.1. Rebuilt again from a clean build folder (run r033, `runs/r032_r033_clones_and_chains.rst`), with an ECO whose clock edits now clone the driver of a slow clock sink instead of adding a stage below it, and three ECO rounds, its whole sign-off passes the clocks check (port skew 44.2 ps against 47.05 at SS, clock slew 47.9 ps at TT; run r031: 75.0 and 61.1 ps), electrical, drc, lvs, equiv, gatesim, ir, mutants and the rest, and misses on two counts, each in `signoff/pending`: slack (setup -53.3 ps at SS at 210 endpoints, from one queue's head flag through a 64-load repeater to the register files' write data; hold met) and record (the recorded areas are the 0.57 bank's). The 0.57 bank (run r020) had SIGNOFF PASS at commits 9b4146d and 18a5c3d. The top, rebuilt on the new bank's views with its scan chains ordered by clock leaf after the tree and its cells padded by a site (run r032), reaches global route with no overflow; its first two detailed-route iterations leave 75,572 and then 24,893 violations (run r029b: 77,928 after the first).
 
 The top's last whole `signoff` run is that of run r026d at commit 8c5c044: routed, but dirty (one iteration of
 detailed routing left 169,619 violations, nearly all in the spine), SIGNOFF FAIL. It passed lock, design, bench,
@@ -49,7 +49,7 @@ each run's commit).
 | Bank IR drop | at most 0.5% | 0.380% | sign-off of the rebuilt bank (r020) at 9b4146d |
 | Bank DRC and LVS | clean | clean | sign-off of the rebuilt bank (r020) at 9b4146d |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS | rebuilt bank (r020), at 9b4146d and 18a5c3d |
-| Bank sign-off at 0.65 density | SIGNOFF PASS | SIGNOFF FAIL: slack (-156.5 ps at SS), electrical (one hold cell), record; clocks pass (missed) | r033, commit 9fc6039 with the ECO route retry |
+| Bank sign-off at 0.65 density | SIGNOFF PASS | SIGNOFF FAIL: slack (-53.3 ps at SS, 210 endpoints), record; clocks and electrical pass (missed) | r033 after three ECO rounds, commit 9fc6039 with the ECO route retry (f7975ed) |
 | Top setup slack at SS, placed | within 5% of 941 ps | -30.4 ps, TNS -0.12 ns | r026 (commit 5bb284d) |
 | Top setup slack at SS, after the clock tree | at least 0 | -124.5 ps, TNS -41.7 ns, with hold repair and no setup repair (missed) | r026 |
 | Top setup and hold slack, extracted | at least 0 | setup -556.0 ps at SS (5,504 endpoints), hold -116.3 ps at FF, on the dirty route (missed) | sign-off of r026d at 8c5c044 |
@@ -104,6 +104,11 @@ Closed:
   checks, top synthesis, and early sign-off of both levels.
 
 Open, each in `signoff/pending` with its figure:
+- The bank at 0.65 target density (run r033, three ECO rounds): setup -53.3 ps at SS at 210 endpoints (-5.0 ns in
+  all), from `g_port[3].u_queue.head_egress_match` through a BUFx8 repeater with 64 loads and an AO222x2 to the
+  register files' write data; and its areas not yet recorded in `runs/signoff.csv`. After two rounds setup was
+  -156.5 ps, through a hold cell that the second round put at `rq_data[259]`: the ECO times its new cells without
+  their wires until the next extraction, so each round can leave misses for the next.
 - The top's routing (run r026d): global route stopped after ten of thirty passes with a router total of 879, and
   one iteration of detailed routing left 169,619 violations, 59,321 of the 59,671 reported markers in the spine,
   most where 2,700 to 3,081 nets cross it. Sign-off then finds 2,847 shorts (lvs) and fails 27 of 30 DRC items.
@@ -114,7 +119,10 @@ Open, each in `signoff/pending` with its figure:
   converges with no overflow, and the first detailed-route iteration leaves 77,928 violations, most on M2 and M3
   under the spine's cells; the second was at 53,056 when it was stopped (`runs/r029_top_grid.rst`). At about an
   hour an iteration that does not converge within a session, so the spine's cells and pins (8,038 hold buffers,
-  most on scan inputs) are the next load to take off.
+  most on scan inputs) are the next load to take off. Run r032 (`runs/r032_r033_clones_and_chains.rst`) padded
+  every top cell by a site and ordered the chains by clock leaf after the tree (6,208 hold buffers): its first
+  two iterations left 75,572 and 24,893 violations, M2 and M4 the most and M6 as many as after the first, at
+  about the pace of r029b (49,047 against 53,056 at 60% of the second iteration). It was not taken further.
 - The top's timing on that route: setup -556.0 ps at SS (5,504 endpoints), hold -116.3 ps at FF, 4,137 pins over
   the slew limit, and clock slew up to 422.8 ps at TT and port-register skew of 112 ps at SS at port 6's front.
   Before routing, after the tree, setup was -124.5 ps (run r026): the crossbar buffers' free flags (eleven levels
