@@ -87,7 +87,10 @@ drives. Run r031's first round left the same kind of miss at ``rq_data[389]`` (a
 165 ps), which its second round removed: the ECO times a new cell's wire as if it had none, since
 only the wires of the last extraction are annotated, and learns its true load only in the next
 round. The ECO's placement estimate of that path (``estimate_parasitics -placement`` alone on the
-same database) reads the design at -5.4 ps, so the estimate does not see the detour either.
+same database) reads the design at -5.4 ps, so the estimate does not see the detour either. With the estimate made
+first and the extraction read over it (the same probe, not committed), the design read -145.6 ps,
+the extracted figure: the extracted wires stand wherever both exist, which is one way to give the
+ECO's new nets an estimate while keeping the rest extracted; it was not tried in an ECO round.
 
 Third ECO round
 ~~~~~~~~~~~~~~~
