@@ -7,6 +7,20 @@ OPENROAD_EXE ?= openroad
 # Every level from a clean checkout to GDS and the hand-off views
 .DEFAULT_GOAL := all
 
+# One timing ECO round on a level's routed database ($(1): the level's flow command, $(2): its
+# results), then the final stage again
+# A round whose router stops on a pin without access (DRT-1231) is run again in a new session, with
+# the nets that the router named on its access list (eco.tcl says why), up to twice.
+define eco_round
+	rm -f $(2)/5_4_eco_access_nets.txt
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || \
+	  { test -s $(2)/5_4_eco_access_nets.txt && cp $(2)/5_route_before_eco.odb $(2)/5_route.odb && \
+	    $(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_retry1; } || \
+	  { test -s $(2)/5_4_eco_access_nets.txt && cp $(2)/5_route_before_eco.odb $(2)/5_route.odb && \
+	    $(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_retry2; }
+	$(1) do-finish
+endef
+
 # Bank partition
 BANK_CONFIG := $(CURDIR)/flow/hcs_bank/config.mk
 BANK_WORK := $(CURDIR)/build/hcs_bank
@@ -57,16 +71,8 @@ bank-final:
 	$(BANK_ORFS) do-finish
 
 # Timing ECO on the routed bank against its extracted wires, then the final stage again
-# A round whose router stops on a pin without access (DRT-1231) is run again in a new session, with
-# the nets that the router named on its access list (eco.tcl says why), up to twice.
 bank-eco:
-	rm -f $(BANK_RESULTS)/5_4_eco_access_nets.txt
-	$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hcs_bank/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || \
-	  { test -s $(BANK_RESULTS)/5_4_eco_access_nets.txt && cp $(BANK_RESULTS)/5_route_before_eco.odb $(BANK_RESULTS)/5_route.odb && \
-	    $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hcs_bank/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_retry1; } || \
-	  { test -s $(BANK_RESULTS)/5_4_eco_access_nets.txt && cp $(BANK_RESULTS)/5_route_before_eco.odb $(BANK_RESULTS)/5_route.odb && \
-	    $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hcs_bank/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_retry2; }
-	$(BANK_ORFS) do-finish
+	$(call eco_round,$(BANK_ORFS),$(BANK_RESULTS))
 
 bank-gds:
 	$(BANK_ORFS) do-gds

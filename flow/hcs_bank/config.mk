@@ -91,6 +91,12 @@ export SETUP_SLACK_MARGIN = 30
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# Timing ECO
+# The ECO estimates the nets that it makes or changes with the platform's signal wire values
+# scaled to the bank's extraction (run r037: eco.tcl says how they were found).
+export ECO_WIRE_R_SCALE = 1.5
+export ECO_WIRE_C_SCALE = 1.3
+
 # Final report
 export POST_FINAL_REPORT_TCL = $(BANK_FLOW)/hcs_bank/final_report.tcl
 

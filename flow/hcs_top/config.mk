@@ -149,6 +149,9 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 20
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+# Timing ECO: the estimate's wire scale is the bank's (run r037), not yet measured on the top.
+export ECO_WIRE_R_SCALE = 1.5
+export ECO_WIRE_C_SCALE = 1.3
 
 # Reports
 export SKIP_REPORT_METRICS = 1

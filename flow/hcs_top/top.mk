@@ -39,7 +39,7 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' BANK_VIEWS=$(TOP_VIEWS)
 
 .PHONY: top-views top-synth top-floorplan top-place top-timing top-congestion top-early top-image check-top-floorplan \
-  top-cts top-grt top-route top-final top-gds top-power-sources clean-top
+  top-cts top-grt top-route top-final top-eco top-gds top-power-sources clean-top
 
 top-views: $(TOP_VIEWS)/hcs_bank_slow.lib $(TOP_VIEWS)/hcs_bank_fast.lib $(TOP_VIEWS)/hcs_bank_typ.lib
 
@@ -76,6 +76,10 @@ top-route:
 
 top-final:
 	$(TOP_ORFS) do-finish
+
+# Timing ECO on the routed top (the bank's ECO script and recipe; not yet run at the top)
+top-eco:
+	$(call eco_round,$(TOP_ORFS),$(TOP_RESULTS))
 
 top-gds:
 	$(TOP_ORFS) do-gds

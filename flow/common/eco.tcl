@@ -1,4 +1,8 @@
-# Bank timing ECO on the routed database
+# Timing ECO on a level's routed database
+# make bank-eco and make top-eco run it once per round, from the level's 5_route.odb and the last
+# finish's extraction (6_final.spef); the level's configuration gives the SDC (BANK_SDC), the
+# margins and the scale of the estimated wires (ECO_WIRE_R_SCALE, ECO_WIRE_C_SCALE). Its figures
+# below come from the bank; it has not yet run on the top.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -32,11 +36,21 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+proc net_pin_names {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
 set block [ord::get_db_block]
 set before [dict create]
+set before_names [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set before [$net getName] [net_pins $net]
+    dict set before_names [$net getName] [net_pin_names $net]
   }
 }
 # and each placed cell's master and place
@@ -160,32 +174,146 @@ puts "eco: $cloned clock drivers cloned, $upsized clock gates upsized"
 # against its slew margin (-21.4 ps after it) and repair_timing reached +10.4 ps (a probe, not
 # committed). The fillers are gone and the clock edits made by now: repair stops with EST-0104
 # (inconsistent parasitics state) on a database edited after the estimate.
+# The estimate's signal wires are scaled to what the extraction reads. On run r037's fourth round's
+# final database the estimate alone read setup +11.9 ps at SS against -31.4 ps extracted; on its
+# worst path the two long nets of the repeaters place2884 and place2883 (19 and 49 loads, 40 um
+# apart) were estimated at 36.2 and 30.0 ps of wire delay and extracted at 61.8 and 62.9, and over
+# all nets of 2 fF and more the extraction had 1.32 times the estimated capacitance. With the
+# platform's signal resistance times 1.5 and capacitance times 1.3 (the bank's configuration), the
+# estimate alone read that path at -36.6 ps and the whole bank at -49.6 ps (times 2.0 and 1.3:
+# -97.6 and -118.9 ps), so these factors err a little to the slow side on the nets that the repair
+# makes or changes.
+# Clock wires keep their own M5 estimate.
+set eco_wire_r_scale $::env(ECO_WIRE_R_SCALE)
+set eco_wire_c_scale $::env(ECO_WIRE_C_SCALE)
+puts "eco: estimated signal wires at $eco_wire_r_scale times the platform's resistance and\
+  $eco_wire_c_scale times its capacitance"
+# The platform's signal values are 3.23151e-2 kohm/um and 1.73323e-1 fF/um.
+set_wire_rc -signal -resistance [expr {3.23151e-2 * $eco_wire_r_scale}] \
+  -capacitance [expr {1.73323e-1 * $eco_wire_c_scale}]
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 report_eco_slack estimated
 
-# Repair slew and capacitance
+# Read the extracted wires again for every net whose pins the repair left as they were
+# The resizer estimates anew each net of a cell that it resizes. In run r034's third round the ECO
+# read +40.1 ps and the extraction after it -26.7 ps: the worst path's repeater had been swapped
+# from BUFx6f to BUFx8, and its 49-load net, 51.4 fF once routed, was then timed by its estimate.
+# A resized cell keeps its pins' names, so its nets' extracted wires still stand (their cells move
+# only by legalization, below). The nets whose pins changed (split by a buffer, or new) are left
+# out of the copy and keep their estimates.
+proc read_unchanged_spef {} {
+  global block before_names
+  set unchanged [dict create]
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $before_names $name] && [dict get $before_names $name] eq [net_pin_names $net]} {
+      dict set unchanged [string map {\\ ""} $name] 1
+    } else {
+      incr changed
+    }
+  }
+  set in [open $::env(RESULTS_DIR)/6_final.spef]
+  set path $::env(RESULTS_DIR)/5_4_eco_unchanged.spef
+  set out [open $path w]
+  set names [dict create]
+  set in_header 1
+  set keep 0
+  set kept 0
+  set left_out 0
+  while {[gets $in line] >= 0} {
+    if {[string match {[*]D_NET *} $line]} {
+      set in_header 0
+      set token [lindex [split $line " "] 1]
+      if {[dict exists $names $token]} {
+        set name [dict get $names $token]
+      } else {
+        set name [string map {\\ ""} $token]
+      }
+      set keep [dict exists $unchanged $name]
+      if {$keep} {
+        incr kept
+      } else {
+        incr left_out
+      }
+    } elseif {$in_header} {
+      if {[regexp {^([*][0-9]+) (\S+)$} $line match token name]} {
+        dict set names $token [string map {\\ ""} $name]
+      }
+      puts $out $line
+      continue
+    }
+    if {$keep} {
+      puts $out $line
+    }
+  }
+  close $in
+  close $out
+  if {$kept == 0} {
+    error "eco: no extracted net matched the database's unchanged nets"
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $path
+  }
+  puts "eco: extracted wires read again for $kept unchanged nets; $left_out extracted nets left out,\
+    $changed nets changed or new and estimated"
+}
+
+# Repair slew and capacitance, setup, then hold without losing setup; then setup and hold again
 # After run r028's ECO, sign-off found 29 pins over the slew limit at SS (worst 0.474 ns against
 # 0.32, at a hold buffer's input), which nothing after the tree had repaired.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-
-# Repair setup, then hold without losing setup
 # The HB delay cells are freed as in the clock tree step.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 # The setup margin stands for what the estimate misses. In run r034's second round the ECO read
 # +11.0 ps against a margin of 10, and the extraction after it -28.0 ps: the worst path's hold cell,
 # whose driver the repair had swapped to SLVT (so its net was estimated), drives 12.4 fF of routed
 # wire to a buffer 7 um away, among the pins on the bank's edge; the next paths, from a queue's head
-# to the register files' write data, read 30 ps worse than in the ECO.
+# to the register files' write data, read 30 ps worse than in the ECO. Run r034's third round, at
+# 40 ps, read +40.1 ps in the ECO and -26.7 ps extracted; run r037's fourth round, which read the
+# extraction again after each pass, +10.0 ps after the second and -31.4 ps extracted, with the
+# estimate at the platform's values. With the estimate scaled (above), its fifth round, at 25 ps,
+# read +28.9 ps in the ECO, unchanged by the extraction read after each pass, and -11.5 ps
+# extracted after the route of its 240 changed nets: the margin is 40 ps again.
 set eco_setup_margin 40
-# Buffer removal merges two nets, and the incremental global route could not merge their routes in
-# run r034's first round (GRT-0703, no segment at the pin position), so it is left out.
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
-# Hold repair keeps the setup margin: in run r034's second round's first try, with -setup_margin 0,
-# it took setup from +11.0 to +1.3 ps, which left nothing for the routed wires.
-repair_timing -hold -hold_margin 5 -setup_margin $eco_setup_margin -verbose
+# Rebuffering reads the incremental global route, and in run r037's sixth round it stopped twice on
+# a net whose route reached fewer pins than the net has (RSZ-0074): a repeater's net 331 iterations
+# into the first setup repair, and a gate's net in the second pass's repair_design. The error comes
+# while the tree is built, before any edit, so a setup repair that stops on it goes on without
+# buffering, and the second pass sizes and swaps cells only.
+proc eco_setup_repair {buffering} {
+  global eco_setup_margin
+  set options [list -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose]
+  if {!$buffering} {
+    lappend options -skip_buffering
+  }
+  if {[catch {repair_timing {*}$options} message]} {
+    if {!$buffering || ![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    puts "eco: setup repair stopped ($message); repaired again without buffering"
+    repair_timing {*}$options -skip_buffering
+  }
+}
+foreach pass {1 2} {
+  if {$pass == 1} {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  }
+  # Buffer removal merges two nets, and the incremental global route could not merge their routes
+  # in run r034's first round (GRT-0703, no segment at the pin position), so it is left out.
+  eco_setup_repair [expr {$pass == 1}]
+  # Hold repair keeps the setup margin: in run r034's second round's first try, with -setup_margin
+  # 0, it took setup from +11.0 to +1.3 ps, which left nothing for the routed wires.
+  repair_timing -hold -hold_margin 5 -setup_margin $eco_setup_margin -verbose
+  report_eco_slack "pass$pass"
+  read_unchanged_spef
+  report_eco_slack "reread$pass"
+}
 # Legalize only the new and resized cells
 # In run r034's second round, legalizing 25 new hold buffers moved their neighbours by 889 um in
 # all, and 1,812 nets had to be routed again (399 in the first round). The cells that the repair

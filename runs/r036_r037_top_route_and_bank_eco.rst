@@ -1,0 +1,130 @@
+Runs r036 and r037: the top's detailed route with the halo, and the bank's ECO with the extraction read again
+=============================================================================================================
+
+Run r037: the bank's fourth to sixth ECO rounds
+-----------------------------------------------
+
+Run r034's third round left the bank at -26.7 ps at SS (SIGNOFF OPEN), after its ECO had read
++40.1 ps against a 40 ps margin. Each round below is ``make bank-eco BANK_CPUS=0-5 BANK_THREADS=6``
+on the database that the round before it left; the figures after each route are the flow's own
+final report (``6_final_timing.rpt``, extracted, SS setup and FF hold).
+
+Fourth round: the extraction read again after each repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe first (``replace_cell`` on ``place2883`` and back, in the estimate-under-extraction state
+of the ECO) changed setup from -26.7 to -17.3 ps and back to -26.7 ps: the command keeps the
+extracted wire. The ECO's ``read_unchanged_spef`` now writes a copy of the last extraction that
+holds only the nets whose pins (cell and pin names) the repair left as they were, and reads it at
+both corners after each pass of repair; on the unchanged database it matched all 21,622 extracted
+nets. Each pass is ``repair_design``, setup repair and hold repair; the round made two.
+
+=====================================  ============================================
+ECO log (setup at SS, hold at FF)      fourth round
+=====================================  ============================================
+before (extracted)                     -26.7 ps / +0.7 ps
+first pass                             +40.1 ps (1 buffer for slew; 45 cells resized, 32 to
+                                       another Vt; 2 buffers; pins swapped on 3; 4 hold buffers)
+extraction read again                  +8.4 ps (21,608 nets; 22 changed or new, estimated)
+second pass                            +40.1 ps (23 resized, 6 buffers)
+extraction read again                  +10.0 ps / +0.7 ps (33 nets estimated)
+legalization                           20,411 cells locked; 32.6 um moved in all
+nets rerouted                          183
+detailed route                         26 min (peak 10.0 GB), 0 violations
+final report, extracted                -31.4 ps (TNS -2.09 ns) / +0.4 ps
+=====================================  ============================================
+
+Read again, the extraction took 30 to 32 ps from each pass's result: the repair's own view was the
+estimate of every net that it had touched. The final report's worst path is the one of run r034's
+third round, ``g_port[0].u_queue.head_egress_match`` through ``place2884`` (BUFx3, 19 loads) and
+``place2883`` (now BUFx10, 49 loads, 51.8 fF) and an AO222x2 to ``u_lane3.u_mem/wdata_in[11]``.
+
+Probes on the fourth round's final database (scripts not committed; 2 threads):
+
+- Estimate alone (``estimate_parasitics -placement``): setup +11.9 ps against -31.4 ps extracted.
+  On the worst path the wire from ``place2884`` to ``place2883`` (40 um, from (77.8, 23.5) to
+  (38.7, 20.3) um) was estimated at 36.2 ps and extracted at 61.8 ps (slew at the far end 132.0
+  against 201.4 ps), the wire from ``place2883`` to the AO222x2 at 30.0 against 62.9 ps; the path
+  read +85.7 ps estimated.
+- Wire capacitance of every net, estimate against extraction (slow corner): 1.15 times on nets
+  estimated under 2 fF (17,775 nets), 1.22 on 2 to 5 fF, 1.33 on 5 to 10 fF, 1.45 on 10 to 20 fF;
+  1.32 over all nets of 2 fF and more.
+- The estimate with the platform's signal resistance and capacitance scaled (``set_wire_rc
+  -signal``): times 1.5 and 1.3, setup -49.6 ps (TNS -5.97 ns) and the worst path -36.6 ps; times
+  2.0 and 1.3, -118.9 and -97.6 ps; times 2.5 and 1.3, -194.2 and -161.8 ps.
+
+The ECO now estimates with 1.5 times the resistance and 1.3 times the capacitance
+(``ECO_WIRE_R_SCALE`` and ``ECO_WIRE_C_SCALE`` in the bank's configuration), which reads the worst
+path 5 ps slower than the extraction and the whole bank 18 ps slower, and repairs against a 25 ps
+margin in three passes.
+
+Fifth round: the estimate scaled
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  ============================================
+ECO log (setup at SS, hold at FF)      fifth round
+=====================================  ============================================
+before (extracted)                     -31.4 ps / +0.4 ps
+first pass                             +28.2 ps / +5.1 ps (8 buffers in 11 nets for slew; 99
+                                       cells resized, 94 to another Vt; pins swapped on 9;
+                                       2 hold buffers)
+extraction read again                  +28.9 ps / +2.9 ps (34 nets estimated)
+second and third passes                +28.9 ps / +2.2 ps (3 hold buffers)
+legalization                           20,385 cells locked; 33.9 um moved in all, at most 9.2 um
+nets rerouted                          240
+detailed route                         34 min (peak 10.3 GB), 0 violations after 7 iterations
+final report, extracted                -11.5 ps (TNS -19.5 ps, 2 endpoints) / +4.9 ps
+=====================================  ============================================
+
+With the scaled estimate the extraction read after each pass no longer moves setup (+28.2 to
++28.9 ps), so the repair's view and the extraction agree on the nets that kept their pins. The
+route still took 40 ps: the worst path now starts at ``g_port[2].u_queue.head_is_read`` (SDFHx1,
+9.0 fF, 103.7 ps of slew) and runs through ``place2859`` and ``wire6795`` (BUFx24, 55 loads,
+50.9 fF) and an AO222x2 (131.7 ps with its input wire) to ``u_lane3.u_mem/wdata_in[6]``, -11.5 ps;
+the second endpoint is on the same path to lane 2. Where the 40 ps went between the ECO's view and
+the route was not probed in this run.
+
+Sixth round
+~~~~~~~~~~~
+
+Against a 40 ps margin again, the first try stopped 331 iterations into setup repair with
+RSZ-0074 (``Failed to build tree from global routes for pin 'place3168/Y' and net 'net3167' ...
+found route to 1 pins, expected 4``): rebuffering reads the incremental global route, which for
+that net reached one of its four pins. The error comes while the buffer tree is built, before any
+edit. The ECO now catches it and repairs setup again without buffering; the second try did so,
+reached +29.8 ps, then stopped on RSZ-0074 in the second pass's ``repair_design`` (net ``_03892_``).
+The ECO now runs ``repair_design`` in the first pass only and sizes and swaps cells only in the
+second pass's setup repair. The third try stopped on the same net in the first pass's setup repair
+(RSZ-0074, as the repair is deterministic at a fixed thread count), went on without buffering (8
+cells resized, 6 to another Vt; 2 hold buffers), resized 3 more cells in the second pass, and read
++29.8 ps / +4.0 ps after the second pass's extraction; legalization moved cells by 18.1 um in all,
+and 69 nets were to be routed again. It was killed in its detailed route by the project's memory
+watch, in the same minute as the kernel killed the top's route (run r036 below).
+
+Run r036: the top's detailed route with the halo
+------------------------------------------------
+
+``make top-route TOP_WORK=build/hcs_top_r036 TOP_VIEWS=build/hcs_bank/views_pre TOP_CPUS=8-14
+TOP_THREADS=7`` from run r036's global route (commit ac9d7d7's flow). The first try, started at the
+end of the session before, ended with that session in its first iteration.
+
+The second try ran beside the bank's ECO rounds (six threads, about 10 GB at their peak):
+
+==========  ==========  ===========  ===========
+Iteration   Violations  Time         r035
+==========  ==========  ===========  ===========
+0           72,058      34 min       75,572
+1           24,063      43 min       24,893
+2           22,224      35 min       23,818
+3           1,543       19 min       2,083
+4           319         4 min        845
+5           94          1 min        631
+==========  ==========  ===========  ===========
+
+The router's report after iteration 5 (``5_route_drc.rpt-5.rpt``) holds 94 markers, none on the
+banks' pin edges (y = 65 and 151 um, where all of run r035's were): all lie in the spine, 71 of
+them between y = 110 and 120 um and 69 between x = 325 and 350 um; 49 on M2, 17 on M3; 39
+end-of-line keep-outs, 23 shorts, 18 spacing. In the first minute of iteration 6 the kernel's
+out-of-memory killer ended the router at 39.0 GB (its own log had shown a peak of 35.1 GB through
+iteration 5), after 2 hours 17 minutes, and the project's memory watch killed the bank's ECO. The
+router writes nothing before its end, so the try left no database. The top's route now runs alone.
