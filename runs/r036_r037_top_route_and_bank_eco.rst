@@ -101,6 +101,23 @@ cells resized, 6 to another Vt; 2 hold buffers), resized 3 more cells in the sec
 and 69 nets were to be routed again. It was killed in its detailed route by the project's memory
 watch, in the same minute as the kernel killed the top's route (run r036 below).
 
+Probes on the fifth round's final database (1 thread, scripts not committed except as noted):
+
+- The worst path against the same endpoint of the fourth round's database: the fourth round had it
+  through ``wire6795`` to ``_17522_/C2`` (48.2 ps of wire, 147.1 ps of slew at the pin; -4.3 ps),
+  the fifth through ``_17522_/C1`` (52.4 and 159.6 ps; -11.5 ps) after the round swapped that
+  gate's pins, with the path now starting at ``g_port[2].u_queue.head_is_read`` (SDFHx1, 93.6 ps).
+- The setup repair sizes the 55-load ``wire6795`` and its like but has not split their loads. A
+  probe gave every buffer that drives 32 loads or more on the 300 worst paths within 40 ps (ten
+  nets, 41 to 72 loads) clones, fed from the buffer's input, for groups of at most 24 loads taken
+  in order of x and placed at each group's centre (17 clones). With the changed nets estimated at
+  the scaled values and the rest extracted, setup read +27.2 ps against -11.5 ps, hold -2.9 ps
+  (-10.7 ps in all) against +4.9 ps. The ECO now makes that split after its clock edits; run on the
+  fifth round's database up to the estimate (the script's first part, in a scratch session), it
+  split the same ten nets and read the same +27.2 ps / -2.9 ps.
+- The ECO now reads only the unchanged nets' extraction over its first estimate too: read whole,
+  the extraction gives a split net its old wire to every load, and the same first part read +6.2 ps.
+
 Run r036: the top's detailed route with the halo
 ------------------------------------------------
 

@@ -26,6 +26,18 @@ proc report_eco_slack {stage} {
 }
 report_eco_slack before
 
+# The setup margin stands for what the estimate misses. In run r034's second round the ECO read
+# +11.0 ps against a margin of 10, and the extraction after it -28.0 ps: the worst path's hold cell,
+# whose driver the repair had swapped to SLVT (so its net was estimated), drives 12.4 fF of routed
+# wire to a buffer 7 um away, among the pins on the bank's edge; the next paths, from a queue's head
+# to the register files' write data, read 30 ps worse than in the ECO. Run r034's third round, at
+# 40 ps, read +40.1 ps in the ECO and -26.7 ps extracted; run r037's fourth round, which read the
+# extraction again after each pass, +10.0 ps after the second and -31.4 ps extracted, with the
+# estimate at the platform's values. With the estimate scaled (below), its fifth round, at 25 ps,
+# read +28.9 ps in the ECO, unchanged by the extraction read after each pass, and -11.5 ps
+# extracted after the route of its 240 changed nets: the margin is 40 ps again.
+set eco_setup_margin 40
+
 # Note each net's pins before the repair
 proc net_pins {net} {
   set pins {}
@@ -92,6 +104,45 @@ proc worst_clock_pin_slew {} {
   }
   return [format "%.1f ps at %s" $worst $worst_pin]
 }
+# A clone of a driving cell, fed from the driver's input net, placed at the centre of the loads
+# that it takes over (the legalization below finds its site)
+proc unique_name {prefix} {
+  global block
+  set index 0
+  while {[$block findInst "${prefix}_$index"] ne "NULL" || [$block findNet "${prefix}_net_$index"] ne "NULL"} {
+    incr index
+  }
+  return "${prefix}_$index"
+}
+proc clone_driver {driver_inst input_net loads prefix sig_type} {
+  global block
+  set name [unique_name $prefix]
+  set clone [odb::dbInst_create $block [$driver_inst getMaster] $name]
+  set clone_net [odb::dbNet_create $block "${name}_net"]
+  if {$sig_type ne "SIGNAL"} {
+    $clone_net setSigType $sig_type
+  }
+  foreach iterm [$clone getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input_net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $clone_net
+    }
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  $clone setLocation [expr {int($sum_x / [llength $loads])}] [expr {int($sum_y / [llength $loads])}]
+  $clone setPlacementStatus PLACED
+  return $clone
+}
+
 set slow_sinks [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
   if {[get_property $pin slew_max_rise] > $clock_slew_limit} {
@@ -120,35 +171,15 @@ dict for {net pins} $slow_sinks {
     if {$input_net eq "NULL"} {
       error "eco: clock driver [$driver_inst getName] has no input net"
     }
-    set sum_x 0.0
-    set sum_y 0.0
+    set loads {}
     foreach pin $pins {
-      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      lappend loads [sta::sta_to_db_pin $pin]
     }
-    set x [expr {int($sum_x / [llength $pins])}]
-    set y [expr {int($sum_y / [llength $pins])}]
-    set clone [odb::dbInst_create $block $master "clock_clone_$cloned"]
-    set clone_net [odb::dbNet_create $block "clock_clone_net_$cloned"]
-    $clone_net setSigType CLOCK
-    foreach iterm [$clone getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect $input_net
-      } elseif {[$iterm isOutputSignal]} {
-        $iterm connect $clone_net
-      }
-    }
-    foreach pin $pins {
-      set iterm [sta::sta_to_db_pin $pin]
-      $iterm disconnect
-      $iterm connect $clone_net
-    }
-    $clone setLocation $x $y
-    $clone setPlacementStatus PLACED
-    puts [format "eco: clock net %s, %d sinks over %.0f ps moved to clock_clone_%d (%s) at %.2f %.2f um" \
-      $net [llength $pins] $clock_slew_limit $cloned [$master getName] [expr {double($x) / $dbu}] \
-      [expr {double($y) / $dbu}]]
+    set clone [clone_driver $driver_inst $input_net $loads clock_clone CLOCK]
+    set location [$clone getLocation]
+    puts [format "eco: clock net %s, %d sinks over %.0f ps moved to %s (%s) at %.2f %.2f um" \
+      $net [llength $pins] $clock_slew_limit [$clone getName] [$master getName] \
+      [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]]
     incr cloned
   } elseif {[dict exists $clock_upsize [$master getName]]} {
     set bigger [dict get $clock_upsize [$master getName]]
@@ -160,42 +191,70 @@ dict for {net pins} $slow_sinks {
     puts "eco: clock net $net, [llength $pins] sinks over $clock_slew_limit ps, driver [$master getName]; left alone"
   }
 }
-global_connect
 puts "eco: $cloned clock drivers cloned, $upsized clock gates upsized"
 
-# Time the nets that the ECO makes or changes by their placement estimate, and the rest by their
-# extracted wires
-# With the extraction alone, a net that a repair makes has no wire until the next round's
-# extraction: run r033's second round put a hold cell on a 14.7 fF wire that it timed as none, and
-# its third a 64-load repeater (-145.6 and -53.3 ps at sign-off, against +10.2 ps in the ECO's own
-# log). The estimate is made first and the extraction read over it, so the extracted wires stand
-# wherever both exist; the resizer then estimates each net that it changes again. On run r033's
-# final database, this read -53.3 ps, the extracted figure; repair_design then buffered 13 nets
-# against its slew margin (-21.4 ps after it) and repair_timing reached +10.4 ps (a probe, not
-# committed). The fillers are gone and the clock edits made by now: repair stops with EST-0104
-# (inconsistent parasitics state) on a database edited after the estimate.
-# The estimate's signal wires are scaled to what the extraction reads. On run r037's fourth round's
-# final database the estimate alone read setup +11.9 ps at SS against -31.4 ps extracted; on its
-# worst path the two long nets of the repeaters place2884 and place2883 (19 and 49 loads, 40 um
-# apart) were estimated at 36.2 and 30.0 ps of wire delay and extracted at 61.8 and 62.9, and over
-# all nets of 2 fF and more the extraction had 1.32 times the estimated capacitance. With the
-# platform's signal resistance times 1.5 and capacitance times 1.3 (the bank's configuration), the
-# estimate alone read that path at -36.6 ps and the whole bank at -49.6 ps (times 2.0 and 1.3:
-# -97.6 and -118.9 ps), so these factors err a little to the slow side on the nets that the repair
-# makes or changes.
-# Clock wires keep their own M5 estimate.
-set eco_wire_r_scale $::env(ECO_WIRE_R_SCALE)
-set eco_wire_c_scale $::env(ECO_WIRE_C_SCALE)
-puts "eco: estimated signal wires at $eco_wire_r_scale times the platform's resistance and\
-  $eco_wire_c_scale times its capacitance"
-# The platform's signal values are 3.23151e-2 kohm/um and 1.73323e-1 fF/um.
-set_wire_rc -signal -resistance [expr {3.23151e-2 * $eco_wire_r_scale}] \
-  -capacitance [expr {1.73323e-1 * $eco_wire_c_scale}]
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+# Split the loads of long repeater nets on the paths within the setup margin
+# The bank's register files take their write data through a select that fans out to all five
+# lanes, across the bank's width; the repair sizes its repeaters but does not split their loads.
+# After run r037's fifth round the worst path ran through wire6795 (BUFx24, 55 loads, 50.9 fF),
+# whose wire to the far AO222x2 took 52.4 ps. A probe on that database (not committed) gave each
+# buffer that drives 32 loads or more on the 300 worst paths within 40 ps (ten nets, 41 to 72
+# loads) clones, fed from its input, for groups of at most 24 loads taken in order of x, placed at
+# each group's centre: the ECO's estimate then read +27.2 ps against -11.5 ps (hold -2.9 ps, left
+# to hold repair).
+set split_fanout 32
+set split_group 24
+set split_nets [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 \
+    -slack_max $eco_setup_margin] {
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^BUF} [get_property $cell ref_name]]} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {[llength [get_pins -of_objects $net -filter "direction==input"]] >= $split_fanout} {
+      dict set split_nets [get_full_name $pin] 1
+    }
+  }
 }
-report_eco_slack estimated
+set clones 0
+foreach pin_name [dict keys $split_nets] {
+  set driver [sta::sta_to_db_pin [get_pins $pin_name]]
+  set driver_inst [$driver getInst]
+  set input_net NULL
+  foreach iterm [$driver_inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input_net [$iterm getNet]
+    }
+  }
+  set loads {}
+  foreach iterm [[$driver getNet] getITerms] {
+    if {$iterm ne $driver} {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list [expr {[$box xMin] + [$box xMax]}] $iterm]
+    }
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set count [llength $loads]
+  set groups [expr {($count + $split_group - 1) / $split_group}]
+  set size [expr {($count + $groups - 1) / $groups}]
+  for {set group 1} {$group < $groups} {incr group} {
+    set iterms {}
+    foreach load [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+      lappend iterms [lindex $load 1]
+    }
+    set clone [clone_driver $driver_inst $input_net $iterms split_clone SIGNAL]
+    puts "eco: [$driver_inst getName] ([[$driver_inst getMaster] getName], $count loads): [llength $iterms]\
+      loads moved to [$clone getName]"
+    incr clones
+  }
+}
+puts "eco: [dict size $split_nets] repeater nets split, $clones clones"
+global_connect
 
 # Read the extracted wires again for every net whose pins the repair left as they were
 # The resizer estimates anew each net of a cell that it resizes. In run r034's third round the ECO
@@ -265,22 +324,45 @@ proc read_unchanged_spef {} {
     $changed nets changed or new and estimated"
 }
 
+# Time the nets that the ECO makes or changes by their placement estimate, and the rest by their
+# extracted wires
+# With the extraction alone, a net that a repair makes has no wire until the next round's
+# extraction: run r033's second round put a hold cell on a 14.7 fF wire that it timed as none, and
+# its third a 64-load repeater (-145.6 and -53.3 ps at sign-off, against +10.2 ps in the ECO's own
+# log). The estimate is made first and the extraction read over it, so the extracted wires stand
+# wherever both exist; the resizer then estimates each net that it changes again. On run r033's
+# final database, this read -53.3 ps, the extracted figure; repair_design then buffered 13 nets
+# against its slew margin (-21.4 ps after it) and repair_timing reached +10.4 ps (a probe, not
+# committed). The fillers are gone and the clock edits made by now: repair stops with EST-0104
+# (inconsistent parasitics state) on a database edited after the estimate.
+# The estimate's signal wires are scaled to what the extraction reads. On run r037's fourth round's
+# final database the estimate alone read setup +11.9 ps at SS against -31.4 ps extracted; on its
+# worst path the two long nets of the repeaters place2884 and place2883 (19 and 49 loads, 40 um
+# apart) were estimated at 36.2 and 30.0 ps of wire delay and extracted at 61.8 and 62.9, and over
+# all nets of 2 fF and more the extraction had 1.32 times the estimated capacitance. With the
+# platform's signal resistance times 1.5 and capacitance times 1.3 (the bank's configuration), the
+# estimate alone read that path at -36.6 ps and the whole bank at -49.6 ps (times 2.0 and 1.3:
+# -97.6 and -118.9 ps), so these factors err a little to the slow side on the nets that the repair
+# makes or changes.
+# Clock wires keep their own M5 estimate.
+set eco_wire_r_scale $::env(ECO_WIRE_R_SCALE)
+set eco_wire_c_scale $::env(ECO_WIRE_C_SCALE)
+puts "eco: estimated signal wires at $eco_wire_r_scale times the platform's resistance and\
+  $eco_wire_c_scale times its capacitance"
+# The platform's signal values are 3.23151e-2 kohm/um and 1.73323e-1 fF/um.
+set_wire_rc -signal -resistance [expr {3.23151e-2 * $eco_wire_r_scale}] \
+  -capacitance [expr {1.73323e-1 * $eco_wire_c_scale}]
+# Only the nets whose pins the edits above left as they were take their extracted wires: a split
+# net keeps its estimate (read over the whole extraction, it would carry its old wire to every load).
+estimate_parasitics -placement
+read_unchanged_spef
+report_eco_slack estimated
+
 # Repair slew and capacitance, setup, then hold without losing setup; then setup and hold again
 # After run r028's ECO, sign-off found 29 pins over the slew limit at SS (worst 0.474 ns against
 # 0.32, at a hold buffer's input), which nothing after the tree had repaired.
 # The HB delay cells are freed as in the clock tree step.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-# The setup margin stands for what the estimate misses. In run r034's second round the ECO read
-# +11.0 ps against a margin of 10, and the extraction after it -28.0 ps: the worst path's hold cell,
-# whose driver the repair had swapped to SLVT (so its net was estimated), drives 12.4 fF of routed
-# wire to a buffer 7 um away, among the pins on the bank's edge; the next paths, from a queue's head
-# to the register files' write data, read 30 ps worse than in the ECO. Run r034's third round, at
-# 40 ps, read +40.1 ps in the ECO and -26.7 ps extracted; run r037's fourth round, which read the
-# extraction again after each pass, +10.0 ps after the second and -31.4 ps extracted, with the
-# estimate at the platform's values. With the estimate scaled (above), its fifth round, at 25 ps,
-# read +28.9 ps in the ECO, unchanged by the extraction read after each pass, and -11.5 ps
-# extracted after the route of its 240 changed nets: the margin is 40 ps again.
-set eco_setup_margin 40
 # Rebuffering reads the incremental global route, and in run r037's sixth round it stopped twice on
 # a net whose route reached fewer pins than the net has (RSZ-0074): a repeater's net 331 iterations
 # into the first setup repair, and a gate's net in the second pass's repair_design. The error comes
