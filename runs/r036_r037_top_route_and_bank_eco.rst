@@ -145,3 +145,21 @@ end-of-line keep-outs, 23 shorts, 18 spacing. In the first minute of iteration 6
 out-of-memory killer ended the router at 39.0 GB (its own log had shown a peak of 35.1 GB through
 iteration 5), after 2 hours 17 minutes, and the project's memory watch killed the bank's ECO. The
 router writes nothing before its end, so the try left no database. The top's route now runs alone.
+
+The top's setup after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two probes on run r036's tree database (``4_cts.odb`` with the placement estimate, 1 thread,
+scripts not committed) read why setup is -212.5 ps (TNS -105.4 ns) there. Of the 40 worst
+endpoints, 35 are the response crossbar's buffers' ``port_free`` flags and 5 the packer's byte
+gate enables. The worst path launches from ``u_resp_xbar.g_bank[0].u_ack_buffer.g_entry[2].
+stored_port[0]`` with a clock arrival of 761.3 ps and is captured at bank 6's load buffer at
+558.8 ps, with no common clock path to recover (CRPR 0.0 ps): 202.5 ps of the path's clock skew,
+against 900 ps of data (the launching SDFHx1 drives 18.3 fF at 231.9 ps of slew, 157.8 ps, and
+no setup repair has run after the tree). Of the top's 24,168 registers, those on ``clk`` are
+clocked at 556.2 to 768.6 ps at SS (late arrivals; 65.9% of all registers at 650 to 700 ps), and
+69 on ``pclk`` at about 131 ps: the tree places its whole delay of about 660 ps, which matches the banks'
+own insertion delay, in separate branches, so the 5% on-chip variation derates apply to nearly all
+of it on both sides of a path. Setup repair alone cannot recover that much; the tree needs its
+common delay in a shared trunk ahead of the branches, so that reconvergence pessimism removal
+takes it back, or the balance target lowered.
