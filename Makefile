@@ -150,9 +150,15 @@ ci:
 
 all:
 	$(MAKE) --no-print-directory bank-place bank-cts bank-grt bank-route bank-final bank-eco
-	# Two more ECO rounds: each round's rerouting leaves misses that only the next extraction shows
-	# (run r034, with the changed nets estimated: -49.7 ps at SS and -18.0 ps of hold at FF after the
-	# first round, -28.0 ps after the second, -26.7 ps after the third).
+	# Five more ECO rounds: each round's rerouting leaves misses that only the next extraction shows
+	# (runs r034 and r037: -49.7 ps at SS and -18.0 ps of hold at FF after the first round, -28.0,
+	# -26.7, -31.4 and -11.5 ps after the next four, +23.1 ps and +4.8 ps after the sixth). The
+	# rounds ran as eco.tcl grew: the first three without the extraction read again, the fourth
+	# without the scaled estimate, the fifth without the load split; a rebuild from a clean
+	# checkout runs every round with the script as it stands, which has not been done.
+	$(MAKE) --no-print-directory bank-eco
+	$(MAKE) --no-print-directory bank-eco
+	$(MAKE) --no-print-directory bank-eco
 	$(MAKE) --no-print-directory bank-eco
 	$(MAKE) --no-print-directory bank-eco
 	$(MAKE) --no-print-directory bank-gds bank-views

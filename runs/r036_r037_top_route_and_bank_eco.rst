@@ -118,6 +118,30 @@ Probes on the fifth round's final database (1 thread, scripts not committed exce
 - The ECO now reads only the unchanged nets' extraction over its first estimate too: read whole,
   the extraction gives a split net its old wire to every load, and the same first part read +6.2 ps.
 
+Sixth round, fourth try: the long repeater nets split
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run again on the fifth round's database (``5_route.odb`` unchanged, as the killed try had not
+written it) with the load split, once the top's route was in its last iterations:
+
+=====================================  ============================================
+ECO log (setup at SS, hold at FF)      sixth round, fourth try
+=====================================  ============================================
+before (extracted)                     -11.5 ps / +4.9 ps
+load split                             10 repeater nets (41 to 72 loads), 17 clones
+first pass                             21 cells resized (13 to another Vt), 4 hold buffers
+extraction read again                  +29.8 ps / -1.4 ps (57 nets estimated)
+second pass                            1 cell resized; +29.8 ps / -1.4 ps after the extraction
+legalization                           20,479 cells locked; 58.5 um moved in all
+nets rerouted                          87
+detailed route                         34 min (peak 10.9 GB), 0 violations after 8 iterations
+final report, extracted                **+23.1 ps** (no failing endpoint) / **+4.8 ps**
+=====================================  ============================================
+
+For the first time since the bank went to 0.65 target density, the flow's own final report meets
+setup and hold at both corners (slow hold +11.9 ps, fast setup +136.1 ps). The ECO's view and the
+route now differ by 6.7 ps. No RSZ-0074 came in this try.
+
 Run r036: the top's detailed route with the halo
 ------------------------------------------------
 
@@ -145,6 +169,36 @@ end-of-line keep-outs, 23 shorts, 18 spacing. In the first minute of iteration 6
 out-of-memory killer ended the router at 39.0 GB (its own log had shown a peak of 35.1 GB through
 iteration 5), after 2 hours 17 minutes, and the project's memory watch killed the bank's ECO. The
 router writes nothing before its end, so the try left no database. The top's route now runs alone.
+
+The third try ran alone from 08:01 (the memory watch logged at least 7.1 GB free throughout) and
+repeated the second's counts exactly up to iteration 5, as the router is deterministic at a fixed
+thread count. It then converged: 80, 67, 62, 56, 26, 19, 14, 14 after iterations 6 to 13, one
+violation from iteration 14 to 20, and **0 after iteration 21**, in 2 hours 44 minutes (peak
+39.8 GB), with 2,428,577 um of wire and 1,718,178 vias. The top is routed clean by the router's
+count for the first time. ``make top-final`` took 7 minutes.
+
+The flow's final report for the top skips timing, so the bank's final timing hook
+(``flow/hcs_bank/final_report.tcl``, SPEF per corner) was run on the top's ``6_final.odb`` in a
+session of its own (with the bank views of run r034's third round):
+
+=====================================  ============================================
+Routed top, extracted                  r036
+=====================================  ============================================
+setup at SS                            -515.7 ps, TNS -601.5 ns
+hold at FF                             -62.1 ps, TNS -7.57 ns
+hold at SS / setup at FF               -40.6 ps / -107.9 ps
+slew over the limit at SS              2,249 pins (worst 883.2 ps at a cloned clock gate's
+                                       enable in port 6's front, against 320)
+capacitance over the limit             8 pins (worst 60.7 fF against 46.08)
+=====================================  ============================================
+
+The worst path runs from port 0's front (``rq_data[24]``, clocked at 701.9 ps) through
+three repeaters to four banks' ``rq_data[24]``: its last repeater (BUFx6f) drives 115.0 fF, and
+the wire's far end sees 1,330 ps of slew and 445 ps of wire delay, against the bank's clock pin at
+308.8 ps. No repair has run on the top since the tree's hold repair; slew, capacitance and setup
+repair on the routed top (``make top-eco``) and a clock tree with a shared trunk are the next
+steps. The picture is ``runs/images/top_route_r036.png`` (475.0 x 216.0 um, supply straps and
+fill hidden).
 
 The top's setup after the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -7,16 +7,16 @@ partitions (`hcs_bank`, five fakeregfile_128x64 SRAMs each) under a top level (`
 distribution, the response crossbar, the ingress writer, the egress walker and packer, and the control registers.
 The target is ASAP7 at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C.
 
-![Top level after its clock tree](runs/images/top_cts_r029b.png)
+![Routed top level](runs/images/top_route_r036.png)
 
-The picture shows the top of run r029b after its clock tree (475.0 x 216.0 um): the two rows of four banks, the
-south row mirrored, and the top's cells in the 86.4 um spine between them and near the edge pins in the side
-margins. The bank partition is 96.12 x 63.72 um at its 0.65 target density (run r028; its routed picture before
-its ECO is `runs/images/bank_route_r028.png`).
+The picture shows the routed top of run r036 (475.0 x 216.0 um, supply straps and fill hidden): the two rows of
+four banks, the south row mirrored, and the top's cells and wires in the 86.4 um spine between them and near the
+edge pins in the side margins. The bank partition is 96.12 x 63.72 um at its 0.65 target density (run r028; its
+routed picture before its ECO is `runs/images/bank_route_r028.png`).
 
 ## Status
 
-The design is **not signed off**. The bank partition is built at 0.65 target density, 63.72 um tall, so that the top's spine is 86.4 um instead of 76.1. Its ECO rounds now time the nets that they make or change by a placement estimate laid under the extraction, lock the cells that they leave alone, and repair against a 40 ps setup margin; restarted from run r033's route, three such rounds (run r034, `runs/r034_r035_estimated_eco_and_top_route.rst`) give a whole sign-off of SIGNOFF OPEN: 26 checks pass (clocks with port skew 40.7 ps against 47.05 at SS and clock slew 48.6 ps at TT, electrical, drc, lvs, equiv, gatesim, ir, mutants and the rest), and two are open in `signoff/pending`: slack (setup -26.7 ps at SS at 57 of 8,330 endpoints, from one queue's head flag through a 49-load repeater to the register files' write data; hold +4.8 ps) and record (the recorded areas are the 0.57 bank's). The 0.57 bank (run r020) had SIGNOFF PASS at commits 9b4146d and 18a5c3d. The top's detailed route from run r032's global route (run r035) fell from 75,572 violations after its first iteration to 2,083 after its fourth, then stayed at 476 to 737 for iterations 5 to 30, every marker on the banks' pin edges, where the grid's M3 straps rose to an M8 strap within 0.33 um of the pins; it was stopped without a database. The banks' grid now has a 0.9 um halo that ends those straps short of the edges; the top built with it (run r036) reaches global route with no overflow, setup -212.5 ps at SS after the tree and hold repair.
+The design is **not signed off**. The bank partition is built at 0.65 target density, 63.72 um tall, so that the top's spine is 86.4 um instead of 76.1. Its ECO rounds (`flow/common/eco.tcl`) time the nets that they make or change by a placement estimate scaled to the bank's extraction (1.5 times the platform's wire resistance, 1.3 times its capacitance), read the extraction again after each repair pass for every net whose pins stayed put, split repeater nets of 32 loads or more on the paths within the 40 ps margin, lock the cells that they leave alone, and repair against that margin. Six rounds from run r033's route (runs r034 and r037, `runs/r036_r037_top_route_and_bank_eco.rst`) give, in the flow's own final report, setup +23.1 ps at SS and hold +4.8 ps at FF (run r034's third round: -26.7 ps, SIGNOFF OPEN). The sign-off command has not yet judged the sixth round's bank; the bank's rows in `signoff/pending` still carry run r034's figures. The top with the halo on the banks' grid (run r036) is routed for the first time: 0 violations by the detailed router's count after 22 iterations (2 h 44 min, 39.8 GB). Its timing, extracted, is far off: setup -515.7 ps at SS (TNS -601.5 ns), hold -62.1 ps at FF, 2,249 pins over the slew limit; no repair has run since the tree's hold repair, and the tree puts the top registers' 660 ps of insertion delay in separate branches (clocked at 556 to 769 ps at SS), so on-chip variation takes most of it on both sides of a path. The routed top has not yet been through the sign-off command.
 
 The top's last whole `signoff` run is that of run r026d at commit 8c5c044: routed, but dirty (one iteration of
 detailed routing left 169,619 violations, nearly all in the spine), SIGNOFF FAIL. It passed lock, design, bench,
@@ -49,12 +49,12 @@ each run's commit).
 | Bank IR drop | at most 0.5% | 0.380% | sign-off of the rebuilt bank (r020) at 9b4146d |
 | Bank DRC and LVS | clean | clean | sign-off of the rebuilt bank (r020) at 9b4146d |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS | rebuilt bank (r020), at 9b4146d and 18a5c3d |
-| Bank sign-off at 0.65 density | SIGNOFF PASS | SIGNOFF OPEN: slack (-26.7 ps at SS, 57 endpoints), record; all else passes (missed) | r034 after three ECO rounds, commit ac9d7d7 |
+| Bank sign-off at 0.65 density | SIGNOFF PASS | SIGNOFF OPEN: slack (-26.7 ps at SS, 57 endpoints), record; all else passes (missed); after six rounds (r037) the flow's report reads +23.1 ps / +4.8 ps, not yet signed off | r034 after three ECO rounds, commit ac9d7d7 |
 | Top setup slack at SS, placed | within 5% of 941 ps | -30.4 ps, TNS -0.12 ns | r026 (commit 5bb284d) |
 | Top setup slack at SS, after the clock tree | at least 0 | -124.5 ps, TNS -41.7 ns, with hold repair and no setup repair (missed) | r026 |
-| Top setup and hold slack, extracted | at least 0 | setup -556.0 ps at SS (5,504 endpoints), hold -116.3 ps at FF, on the dirty route (missed) | sign-off of r026d at 8c5c044 |
+| Top setup and hold slack, extracted | at least 0 | setup -515.7 ps at SS (TNS -601.5 ns), hold -62.1 ps at FF, no repair since the tree (missed) | flow's final timing hook on the routed r036 (sign-off of r026d: -556.0 ps, -116.3 ps) |
 | Top global-route overflow | 0 | 0 after the tree, on the lower bank and the M3 grid | r029b, r030, r032, r036 (with the grid's halo, ac9d7d7) |
-| Top detailed-route violations | 0 | 2,083 after four iterations, 476 to 737 over iterations 5 to 30, all on the banks' pin edges (missed) | r035 (r032's global route at 9fc6039) |
+| Top detailed-route violations | 0 | 0 after 22 iterations (router's count; not yet judged by the sign-off) | r036 (commit ac9d7d7's flow) |
 | Top DRC and LVS | clean | 27 of 30 DRC items fail; 2,847 shorts (missed) | sign-off of r026d at 8c5c044 |
 | Top IR drop, bump-fed | at most 2.5% | 5.81% VDD, 6.37% VSS (missed) | sign-off of r026d at 8c5c044 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL | r026d at 8c5c044 |
@@ -104,36 +104,23 @@ Closed:
   checks, top synthesis, and early sign-off of both levels.
 
 Open, each in `signoff/pending` with its figure:
-- The bank at 0.65 target density (run r034, three ECO rounds with the changed nets estimated): setup -26.7 ps at SS at
-  57 endpoints (-0.65 ns in all), from `g_port[0].u_queue.head_egress_match` through a 49-load repeater and an
-  AO222x2 to the register files' write data; and its areas not yet recorded in `runs/signoff.csv`. The third round
-  read +40.1 ps in the ECO: most likely, a cell that the repair resizes has its nets estimated anew, and the
-  estimate misses the RC of a long net. Reading the extraction again after the repair, and repairing once more, is
-  the next step; it is not yet written. With the extraction alone (run r033) the rounds missed by -53.3 ps.
-- The top's routing (run r026d): global route stopped after ten of thirty passes with a router total of 879, and
-  one iteration of detailed routing left 169,619 violations, 59,321 of the 59,671 reported markers in the spine,
-  most where 2,700 to 3,081 nets cross it. Sign-off then finds 2,847 shorts (lvs) and fails 27 of 30 DRC items.
-  The outline is fixed by the requirements (53% at 2.2:1), so the spine's tracks must come from lower banks,
-  fewer nets across the spine, or a grid that leaves them free. Runs r028 to r029b did the first and the third:
-  the bank at 0.65 target density leaves an 86.4 um spine, and with the rails on M3 straps the grid's via pads
-  close about 10% of the spine's M4 and M6 tracks to long wires instead of 33% and 31%. Global route then
-  converges with no overflow, and the first detailed-route iteration leaves 77,928 violations, most on M2 and M3
-  under the spine's cells; the second was at 53,056 when it was stopped (`runs/r029_top_grid.rst`). At about an
-  hour an iteration that does not converge within a session, so the spine's cells and pins (8,038 hold buffers,
-  most on scan inputs) are the next load to take off. Run r032 (`runs/r032_r033_clones_and_chains.rst`) padded
-  every top cell by a site and ordered the chains by clock leaf after the tree (6,208 hold buffers): its first
-  two iterations left 75,572 and 24,893 violations, M2 and M4 the most and M6 as many as after the first, at
-  about the pace of r029b (49,047 against 53,056 at 60% of the second iteration). It was not taken further. Run r035 routed r032's global route again without a limit (`runs/r034_r035_estimated_eco_and_top_route.rst`):
-  2,083 violations after the fourth iteration, then 476 to 737 up to the 30th, every one on the banks' pin edges, where
-  each spine M3 strap rose to an M8 strap that straddles the edge; iterations had grown to 4 to 9 minutes and it was
-  stopped without a database. The banks' grid now has a 0.9 um halo that keeps those straps and stacks off the edges
-  (commit ac9d7d7); run r036 takes the top with it to global route, with no overflow. Its detailed route has not ended.
-- The top's timing on that route: setup -556.0 ps at SS (5,504 endpoints), hold -116.3 ps at FF, 4,137 pins over
-  the slew limit, and clock slew up to 422.8 ps at TT and port-register skew of 112 ps at SS at port 6's front.
-  Before routing, after the tree, setup was -124.5 ps (run r026): the crossbar buffers' free flags (eleven levels
-  of logic through every buffer's held offers), bank 3's request and ingress inputs, port 5's head skid entry and
-  the packer's credit flag. Setup repair after the tree runs at about six moves a minute at this size and once
-  made a path worse (run r026), so it is not run.
+- The bank at 0.65 target density: after six ECO rounds (run r037) the flow's own final report meets setup
+  (+23.1 ps at SS) and hold (+4.8 ps at FF), but the sign-off command has not yet judged that database; its last
+  whole run (run r034's third round) was SIGNOFF OPEN with setup -26.7 ps at SS, and its areas are not yet recorded
+  in `runs/signoff.csv`. A rebuild from a clean checkout runs all six rounds with the script as it now stands,
+  which has not been tried.
+- The top's routing: run r036 (`runs/r036_r037_top_route_and_bank_eco.rst`) routes the top to 0 violations by the
+  detailed router's count, in 22 iterations, after the banks' grid got a 0.9 um halo that keeps the spine's M3
+  straps and their stacks off the banks' pin edges (run r035 had stalled at 476 to 737 violations there). The
+  sign-off command has not yet judged that route (its drc, lvs and routing checks); the last sign-off, of run r026d,
+  failed 42 of 46 routing items. The abstract that the top was routed with (the bank's views written before its
+  ECO) has obstructions 0.24 um narrower at the bank's west edge and 0.05 um at its east edge than the final bank's.
+- The top's timing: on the routed top of run r036, extracted, setup -515.7 ps at SS (TNS -601.5 ns; port 0's front
+  through a BUFx6f into 115 fF to four banks' request data, 1,330 ps of slew at the far end), hold -62.1 ps at FF,
+  2,249 pins over the slew limit and 8 over capacitance. No repair has run since the tree's hold repair; the ECO
+  script now serves the top too (`make top-eco`), not yet run there. After the tree (-212.5 ps), the worst paths
+  are the response crossbar's free flags, launched at 761.3 ps and captured at 558.8 ps with no common clock path:
+  the tree's 660 ps of insertion delay lies in separate branches, so the top needs a shared trunk that carries it.
 - Flat timing across both levels on that route (own script): setup -676.0 ps at SS and hold -116.4 ps at FF, and
   every bank boundary over its budget. The top's registers are clocked at 151.6 to 970.7 ps (mean 808.9) against
   the banks' 651.9 to 776.2 ps at SS.
