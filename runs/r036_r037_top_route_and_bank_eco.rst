@@ -142,6 +142,32 @@ For the first time since the bank went to 0.65 target density, the flow's own fi
 setup and hold at both corners (slow hold +11.9 ps, fast setup +136.1 ps). The ECO's view and the
 route now differ by 6.7 ps. No RSZ-0074 came in this try.
 
+Sign-off of the bank after the sixth round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bank-gds bank-views`` and ``make bank-signoff`` (CPUs 0-13). The summary line:
+
+::
+
+  SIGNOFF FAIL hcs_bank (not signed off): 26 passed; failed: slack; open: record
+
+The one failing item of slack was ``pending/*``: "nothing fails under the pending row
+hcs_bank:slack: remove the row". Slack passes at every corner in both modes: setup +31.6 ps at SS
+(``er_index[0]`` to ``g_port[1].u_queue.head_egress_match``), hold +5.3 ps at FF (a scan input in
+port 7's queue) and +25.2 ps at SS; clocks pass (port skew 40.8 ps at SS against 47.05, clock slew
+48.3 ps at TT), electrical (worst slew 290.6 ps at SS against 320), drc and lvs (clean), ir
+(0.381% on VSS, 0.339% on VDD). The rows hcs_bank:slack and hcs_bank:record were removed from
+``signoff/pending``, and ``signoff run signoff/hcs_bank.toml --record --out
+build/signoff_bank_record`` gave:
+
+::
+
+  SIGNOFF PASS hcs_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+It wrote the bank's new figures into ``runs/signoff.csv``: cell area 3,109.2 um2 (was the 0.57
+bank's 2,984.2), core 5,784.2 um2 (6,190.1), die 6,124.8 um2 (6,540), setup +31.6 ps (+10.6),
+hold +5.3 ps (+7.2).
+
 Run r036: the top's detailed route with the halo
 ------------------------------------------------
 

@@ -16,7 +16,7 @@ routed picture before its ECO is `runs/images/bank_route_r028.png`).
 
 ## Status
 
-The design is **not signed off**. The bank partition is built at 0.65 target density, 63.72 um tall, so that the top's spine is 86.4 um instead of 76.1. Its ECO rounds (`flow/common/eco.tcl`) time the nets that they make or change by a placement estimate scaled to the bank's extraction (1.5 times the platform's wire resistance, 1.3 times its capacitance), read the extraction again after each repair pass for every net whose pins stayed put, split repeater nets of 32 loads or more on the paths within the 40 ps margin, lock the cells that they leave alone, and repair against that margin. Six rounds from run r033's route (runs r034 and r037, `runs/r036_r037_top_route_and_bank_eco.rst`) give, in the flow's own final report, setup +23.1 ps at SS and hold +4.8 ps at FF (run r034's third round: -26.7 ps, SIGNOFF OPEN). The sign-off command has not yet judged the sixth round's bank; the bank's rows in `signoff/pending` still carry run r034's figures. The top with the halo on the banks' grid (run r036) is routed for the first time: 0 violations by the detailed router's count after 22 iterations (2 h 44 min, 39.8 GB). Its timing, extracted, is far off: setup -515.7 ps at SS (TNS -601.5 ns), hold -62.1 ps at FF, 2,249 pins over the slew limit; no repair has run since the tree's hold repair, and the tree puts the top registers' 660 ps of insertion delay in separate branches (clocked at 556 to 769 ps at SS), so on-chip variation takes most of it on both sides of a path. The routed top has not yet been through the sign-off command.
+The design is **not signed off**. The bank partition is built at 0.65 target density, 63.72 um tall, so that the top's spine is 86.4 um instead of 76.1. Its ECO rounds (`flow/common/eco.tcl`) time the nets that they make or change by a placement estimate scaled to the bank's extraction (1.5 times the platform's wire resistance, 1.3 times its capacitance), read the extraction again after each repair pass for every net whose pins stayed put, split repeater nets of 32 loads or more on the paths within the 40 ps margin, lock the cells that they leave alone, and repair against that margin. Six rounds from run r033's route (runs r034 and r037, `runs/r036_r037_top_route_and_bank_eco.rst`) give, in the flow's own final report, setup +23.1 ps at SS and hold +4.8 ps at FF (run r034's third round: -26.7 ps, SIGNOFF OPEN). The whole sign-off of that bank (`make bank-signoff`, then again with `--record`) gives **SIGNOFF PASS**: 27 checks pass, setup +31.6 ps at SS, hold +5.3 ps at FF, port skew 40.8 ps at SS against 47.05, clock slew 48.3 ps at TT, IR drop 0.381%, DRC and LVS clean, and `runs/signoff.csv` now holds its figures (cell area 3,109.2 um2, core 5,784.2 um2, die 6,124.8 um2). The top with the halo on the banks' grid (run r036) is routed for the first time: 0 violations by the detailed router's count after 22 iterations (2 h 44 min, 39.8 GB). Its timing, extracted, is far off: setup -515.7 ps at SS (TNS -601.5 ns), hold -62.1 ps at FF, 2,249 pins over the slew limit; no repair has run since the tree's hold repair, and the tree puts the top registers' 660 ps of insertion delay in separate branches (clocked at 556 to 769 ps at SS), so on-chip variation takes most of it on both sides of a path. The routed top has not yet been through the sign-off command.
 
 The top's last whole `signoff` run is that of run r026d at commit 8c5c044: routed, but dirty (one iteration of
 detailed routing left 169,619 violations, nearly all in the spine), SIGNOFF FAIL. It passed lock, design, bench,
@@ -49,7 +49,7 @@ each run's commit).
 | Bank IR drop | at most 0.5% | 0.380% | sign-off of the rebuilt bank (r020) at 9b4146d |
 | Bank DRC and LVS | clean | clean | sign-off of the rebuilt bank (r020) at 9b4146d |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS | rebuilt bank (r020), at 9b4146d and 18a5c3d |
-| Bank sign-off at 0.65 density | SIGNOFF PASS | SIGNOFF OPEN: slack (-26.7 ps at SS, 57 endpoints), record; all else passes (missed); after six rounds (r037) the flow's report reads +23.1 ps / +4.8 ps, not yet signed off | r034 after three ECO rounds, commit ac9d7d7 |
+| Bank sign-off at 0.65 density | SIGNOFF PASS | SIGNOFF PASS: setup +31.6 ps at SS, hold +5.3 ps at FF, 27 checks pass | r037 after six ECO rounds, commit 8ebbb89's flow |
 | Top setup slack at SS, placed | within 5% of 941 ps | -30.4 ps, TNS -0.12 ns | r026 (commit 5bb284d) |
 | Top setup slack at SS, after the clock tree | at least 0 | -124.5 ps, TNS -41.7 ns, with hold repair and no setup repair (missed) | r026 |
 | Top setup and hold slack, extracted | at least 0 | setup -515.7 ps at SS (TNS -601.5 ns), hold -62.1 ps at FF, no repair since the tree (missed) | flow's final timing hook on the routed r036 (sign-off of r026d: -556.0 ps, -116.3 ps) |
@@ -87,9 +87,9 @@ Closed:
   65b19f1). Placed WNS went from -194.3 ps (run r024) to -30.4 ps, the busiest cut from 3,423 to 3,081 nets, and
   global route after the tree from 11,767 (run r022d) to 936 over the overflowing gcells after ten passes (run
   r026), converging.
-- The bank partition: routed, timing ECO on the routed database, GDS and its views, signed off with SIGNOFF PASS
-  (again at commit 9b4146d). It rebuilds from a clean checkout with `make` (run r020) to the same figures as run
-  r007.
+- The bank partition at 0.65 target density: routed, six timing ECO rounds on the routed database, GDS and its
+  views, signed off with SIGNOFF PASS (run r037; the 0.57 bank passed at commit 9b4146d, and rebuilt from a clean checkout with `make` in run r020 to
+  the figures of run r007).
 - The project's own checks: four-state simulation, scan shift simulation, flat timing across the levels, clock
   arrivals across the levels, utilization, aspect ratio and channels, SLVT share (`make signoff` runs them after the
   command; each is shown to fail on a bad input by its `-bad` target).
@@ -104,11 +104,8 @@ Closed:
   checks, top synthesis, and early sign-off of both levels.
 
 Open, each in `signoff/pending` with its figure:
-- The bank at 0.65 target density: after six ECO rounds (run r037) the flow's own final report meets setup
-  (+23.1 ps at SS) and hold (+4.8 ps at FF), but the sign-off command has not yet judged that database; its last
-  whole run (run r034's third round) was SIGNOFF OPEN with setup -26.7 ps at SS, and its areas are not yet recorded
-  in `runs/signoff.csv`. A rebuild from a clean checkout runs all six rounds with the script as it now stands,
-  which has not been tried.
+- A rebuild of the bank from a clean checkout runs all six ECO rounds with the script as it now stands (the signed-off
+  bank came from rounds run as the script grew, run r037); that rebuild has not been tried.
 - The top's routing: run r036 (`runs/r036_r037_top_route_and_bank_eco.rst`) routes the top to 0 violations by the
   detailed router's count, in 22 iterations, after the banks' grid got a 0.9 um halo that keeps the spine's M3
   straps and their stacks off the banks' pin edges (run r035 had stalled at 476 to 737 violations there). The
