@@ -243,3 +243,23 @@ own insertion delay, in separate branches, so the 5% on-chip variation derates a
 of it on both sides of a path. Setup repair alone cannot recover that much; the tree needs its
 common delay in a shared trunk ahead of the branches, so that reconvergence pessimism removal
 takes it back, or the balance target lowered.
+
+Sign-off of the routed top, routing and timing only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``build/hcs_top`` pointing at run r036's folder, the bank's views of the sixth round and its
+passing report, ``signoff run signoff/hcs_top.toml --only routing,timing --out
+build/signoff_top_r036`` (CPUs 0-13). Routing passes all its items (the one failing item was
+``pending/*``, "nothing fails under the pending row hcs_top:routing: remove the row", and the row
+is removed); parasitics and corners pass. Slack and electrical stay open in ``signoff/pending``:
+
+=====================================  ============================================
+Sign-off, routed top r036              figure
+=====================================  ============================================
+setup at SS (func)                     -517.8 ps at 4,868 of 56,986 endpoints, -594.2 ns in all
+output setup at SS                     -116.4 ps (port 6's response data), 181 endpoints
+setup at TT / FF                       -252.6 ps (320 endpoints) / -109.6 ps (3)
+hold at FF / TT / SS                   -62.1 ps (579) / -51.5 ps (187) / -40.6 ps (59)
+slew over the limit                    2,241 pins at SS, 1,020 at TT, 902 at FF (worst 883.1 ps)
+capacitance over the limit             7 to 8 pins (worst 60.7 fF against 46.08)
+=====================================  ============================================

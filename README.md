@@ -16,7 +16,7 @@ routed picture before its ECO is `runs/images/bank_route_r028.png`).
 
 ## Status
 
-The design is **not signed off**. The bank partition is built at 0.65 target density, 63.72 um tall, so that the top's spine is 86.4 um instead of 76.1. Its ECO rounds (`flow/common/eco.tcl`) time the nets that they make or change by a placement estimate scaled to the bank's extraction (1.5 times the platform's wire resistance, 1.3 times its capacitance), read the extraction again after each repair pass for every net whose pins stayed put, split repeater nets of 32 loads or more on the paths within the 40 ps margin, lock the cells that they leave alone, and repair against that margin. Six rounds from run r033's route (runs r034 and r037, `runs/r036_r037_top_route_and_bank_eco.rst`) give, in the flow's own final report, setup +23.1 ps at SS and hold +4.8 ps at FF (run r034's third round: -26.7 ps, SIGNOFF OPEN). The whole sign-off of that bank (`make bank-signoff`, then again with `--record`) gives **SIGNOFF PASS**: 27 checks pass, setup +31.6 ps at SS, hold +5.3 ps at FF, port skew 40.8 ps at SS against 47.05, clock slew 48.3 ps at TT, IR drop 0.381%, DRC and LVS clean, and `runs/signoff.csv` now holds its figures (cell area 3,109.2 um2, core 5,784.2 um2, die 6,124.8 um2). The top with the halo on the banks' grid (run r036) is routed for the first time: 0 violations by the detailed router's count after 22 iterations (2 h 44 min, 39.8 GB). Its timing, extracted, is far off: setup -515.7 ps at SS (TNS -601.5 ns), hold -62.1 ps at FF, 2,249 pins over the slew limit; no repair has run since the tree's hold repair, and the tree puts the top registers' 660 ps of insertion delay in separate branches (clocked at 556 to 769 ps at SS), so on-chip variation takes most of it on both sides of a path. The routed top has not yet been through the sign-off command.
+The design is **not signed off**. The bank partition is built at 0.65 target density, 63.72 um tall, so that the top's spine is 86.4 um instead of 76.1. Its ECO rounds (`flow/common/eco.tcl`) time the nets that they make or change by a placement estimate scaled to the bank's extraction (1.5 times the platform's wire resistance, 1.3 times its capacitance), read the extraction again after each repair pass for every net whose pins stayed put, split repeater nets of 32 loads or more on the paths within the 40 ps margin, lock the cells that they leave alone, and repair against that margin. Six rounds from run r033's route (runs r034 and r037, `runs/r036_r037_top_route_and_bank_eco.rst`) give, in the flow's own final report, setup +23.1 ps at SS and hold +4.8 ps at FF (run r034's third round: -26.7 ps, SIGNOFF OPEN). The whole sign-off of that bank (`make bank-signoff`, then again with `--record`) gives **SIGNOFF PASS**: 27 checks pass, setup +31.6 ps at SS, hold +5.3 ps at FF, port skew 40.8 ps at SS against 47.05, clock slew 48.3 ps at TT, IR drop 0.381%, DRC and LVS clean, and `runs/signoff.csv` now holds its figures (cell area 3,109.2 um2, core 5,784.2 um2, die 6,124.8 um2). The top with the halo on the banks' grid (run r036) is routed for the first time: 0 violations by the detailed router's count after 22 iterations (2 h 44 min, 39.8 GB). Its timing, extracted, is far off: setup -515.7 ps at SS (TNS -601.5 ns), hold -62.1 ps at FF, 2,249 pins over the slew limit; no repair has run since the tree's hold repair, and the tree puts the top registers' 660 ps of insertion delay in separate branches (clocked at 556 to 769 ps at SS), so on-chip variation takes most of it on both sides of a path. A sign-off run on the routed top limited to routing and timing (`--only routing,timing`) passes routing (no open, no short, the technology rules hold), corners and parasitics, and puts setup at -517.8 ps at SS (4,868 of 56,986 endpoints) and hold at -62.1 ps at FF, each in `signoff/pending`; its drc, lvs, ir and the rest have not been run on this route.
 
 The top's last whole `signoff` run is that of run r026d at commit 8c5c044: routed, but dirty (one iteration of
 detailed routing left 169,619 violations, nearly all in the spine), SIGNOFF FAIL. It passed lock, design, bench,
@@ -52,9 +52,9 @@ each run's commit).
 | Bank sign-off at 0.65 density | SIGNOFF PASS | SIGNOFF PASS: setup +31.6 ps at SS, hold +5.3 ps at FF, 27 checks pass | r037 after six ECO rounds, commit 8ebbb89's flow |
 | Top setup slack at SS, placed | within 5% of 941 ps | -30.4 ps, TNS -0.12 ns | r026 (commit 5bb284d) |
 | Top setup slack at SS, after the clock tree | at least 0 | -124.5 ps, TNS -41.7 ns, with hold repair and no setup repair (missed) | r026 |
-| Top setup and hold slack, extracted | at least 0 | setup -515.7 ps at SS (TNS -601.5 ns), hold -62.1 ps at FF, no repair since the tree (missed) | flow's final timing hook on the routed r036 (sign-off of r026d: -556.0 ps, -116.3 ps) |
+| Top setup and hold slack, extracted | at least 0 | setup -517.8 ps at SS (4,868 endpoints, -594.2 ns), hold -62.1 ps at FF, no repair since the tree (missed) | sign-off --only routing,timing on the routed r036 |
 | Top global-route overflow | 0 | 0 after the tree, on the lower bank and the M3 grid | r029b, r030, r032, r036 (with the grid's halo, ac9d7d7) |
-| Top detailed-route violations | 0 | 0 after 22 iterations (router's count; not yet judged by the sign-off) | r036 (commit ac9d7d7's flow) |
+| Top detailed-route violations | 0 | 0 after 22 iterations; the sign-off's routing check passes | r036 (commit ac9d7d7's flow), sign-off --only routing,timing |
 | Top DRC and LVS | clean | 27 of 30 DRC items fail; 2,847 shorts (missed) | sign-off of r026d at 8c5c044 |
 | Top IR drop, bump-fed | at most 2.5% | 5.81% VDD, 6.37% VSS (missed) | sign-off of r026d at 8c5c044 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL | r026d at 8c5c044 |
@@ -109,8 +109,8 @@ Open, each in `signoff/pending` with its figure:
 - The top's routing: run r036 (`runs/r036_r037_top_route_and_bank_eco.rst`) routes the top to 0 violations by the
   detailed router's count, in 22 iterations, after the banks' grid got a 0.9 um halo that keeps the spine's M3
   straps and their stacks off the banks' pin edges (run r035 had stalled at 476 to 737 violations there). The
-  sign-off command has not yet judged that route (its drc, lvs and routing checks); the last sign-off, of run r026d,
-  failed 42 of 46 routing items. The abstract that the top was routed with (the bank's views written before its
+  sign-off's routing check passes on that route (`--only routing,timing`); its drc and lvs have not yet been run on
+  it, nor has the top's GDS been written from it (the last whole top sign-off, of run r026d, failed both). The abstract that the top was routed with (the bank's views written before its
   ECO) has obstructions 0.24 um narrower at the bank's west edge and 0.05 um at its east edge than the final bank's.
 - The top's timing: on the routed top of run r036, extracted, setup -515.7 ps at SS (TNS -601.5 ns; port 0's front
   through a BUFx6f into 115 fF to four banks' request data, 1,330 ps of slew at the far end), hold -62.1 ps at FF,
