@@ -262,4 +262,10 @@ setup at TT / FF                       -252.6 ps (320 endpoints) / -109.6 ps (3)
 hold at FF / TT / SS                   -62.1 ps (579) / -51.5 ps (187) / -40.6 ps (59)
 slew over the limit                    2,241 pins at SS, 1,020 at TT, 902 at FF (worst 883.1 ps)
 capacitance over the limit             7 to 8 pins (worst 60.7 fF against 46.08)
+clock slew at TT                       197.1 ps at 490 of 24,168 clock pins (limit 60)
+port-register skew                     86.6 ps at SS (1,286 of 3,897 over 47.05), 66.8 ps at FF
 =====================================  ============================================
+
+The summary line: ``SIGNOFF FAIL hcs_top (not signed off): 5 passed; failed: routing; open: slack,
+clocks, electrical`` (sdc, constrained, exceptions, parasitics and corners pass; routing failed only
+on its pending row, now removed). The run took 35 minutes.
