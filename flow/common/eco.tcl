@@ -17,12 +17,9 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
+source [file dirname [info script]]/stage_slack.tcl
 proc report_eco_slack {stage} {
-  foreach {corner check} {slow max fast min} {
-    puts [format "eco %-7s %-4s %-5s worst slack %8.1f ps   total negative slack %10.1f ps" $stage $corner \
-      [expr {$check eq "max" ? "setup" : "hold"}] [sta::worst_slack -corner $corner -$check] \
-      [sta::total_negative_slack -corner $corner -$check]]
-  }
+  report_stage_slack [format "eco %-7s" $stage]
 }
 report_eco_slack before
 

@@ -98,7 +98,7 @@ export ECO_WIRE_R_SCALE = 1.5
 export ECO_WIRE_C_SCALE = 1.3
 
 # Final report
-export POST_FINAL_REPORT_TCL = $(BANK_FLOW)/hcs_bank/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(BANK_FLOW)/common/final_report.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -6,27 +6,20 @@
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement
+
+# Give the banks their branch
+# cts_setup.tcl took their clock pins off before the tree was built (bank_clock.tcl says how the
+# branch is timed). The port budgets count from the mean register arrival, which a delay ahead
+# of the register tree moves, so the constraints are read again.
+source $::env(TOP_FLOW)/hcs_top/bank_clock.tcl
+report_register_arrivals clk
+balance_gated_branches clk BUFx4_ASAP7_75t_L 25.0 2
+attach_bank_clocks BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+source $::env(TOP_SDC)
+estimate_parasitics -placement
+report_register_arrivals clk
 report_clock_skew -setup -corner slow
 report_clock_skew -hold -corner fast
-
-# Report the banks' clock pins against the top's registers
-# A bank's registers are clocked its insertion delay after its clock pin (207 to 284 ps at SS
-# in its view), which the tree builder balances against the top's own registers.
-set register_total 0.0
-set register_count 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set pin [get_pins [$inst getName]/clk]
-    puts [format "  %s clock pin arrival %.1f ps" [$inst getName] [get_property $pin arrival_max_rise]]
-  } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
-    set pin [get_pins [$inst getName]/CLK]
-    set register_total [expr {$register_total + [get_property $pin arrival_max_rise]}]
-    incr register_count
-  }
-}
-puts [format "Mean top register clock arrival %.1f ps over %d registers" \
-  [expr {$register_total / $register_count}] $register_count]
 
 # Order the scan chains by clock leaf
 # Tried on the bank's built tree (4_cts.odb of the bank at commit 38a02be, hold already repaired): the
@@ -61,18 +54,25 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_A
 
 # Stop here when only the tree is wanted
 # TOP_CTS_REPAIR = 0 keeps the built tree without repair, to judge the tree by its arrivals.
+source $::env(TOP_FLOW)/common/stage_slack.tcl
+report_stage_slack tree
 if {[info exists ::env(TOP_CTS_REPAIR)] && $::env(TOP_CTS_REPAIR) eq "0"} {
   report_checks -corner slow -path_delay max -group_path_count 12 -endpoint_path_count 1 -format end
   report_checks -corner slow -path_delay max -group_path_count 3 -fields {slew cap fanout}
   return
 }
 
-# Repair setup, then hold, and legalize
-# After the tree about 2,600 endpoints fail setup, and repair took about 4 seconds each (run
-# r014). TOP_CTS_REPAIR = hold leaves setup to a later stage, since in run r026 setup repair
-# passed its iteration limit and, after removing two buffers, left bank 7's request input at
-# -184 ps (-124 ps before repair).
+# Repair slew, capacitance and setup, then hold, and legalize
+# With the tree of run r036, about 2,600 endpoints failed setup after it and repair took about
+# 4 seconds each (run r014), so TOP_CTS_REPAIR = hold left setup to a later stage; in run r026
+# setup repair had passed its iteration limit and, after removing two buffers, left bank 7's
+# request input at -184 ps (-124 ps before repair). The routed top of run r036, repaired for
+# hold alone here, had 2,241 pins over the slew limit at SS. Slew and capacitance are repaired
+# first, with the flow's margins.
 if {![info exists ::env(TOP_CTS_REPAIR)] || $::env(TOP_CTS_REPAIR) ne "hold"} {
+  repair_design_helper
+  estimate_parasitics -placement
+  report_stage_slack design
   repair_timing_helper -setup -max_buffer_percent 30
 }
 repair_timing_helper -hold -max_buffer_percent 30
@@ -81,8 +81,4 @@ check_placement -verbose
 
 # Report the repaired tree
 estimate_parasitics -placement
-foreach {corner check} {slow max fast min} {
-  puts [format "cts %-4s %-5s worst slack %8.1f ps   total negative slack %10.1f ps" $corner \
-    [expr {$check eq "max" ? "setup" : "hold"}] [sta::worst_slack -corner $corner -$check] \
-    [sta::total_negative_slack -corner $corner -$check]]
-}
+report_stage_slack cts

@@ -132,26 +132,41 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/hcs_bank/rc.tcl
 
 # Clock tree
-# The banks are sinks whose insertion delay the tree builder reads from their views, so
-# their clock pins are reached that much ahead of the top's registers. This puts the top's
-# registers at about 660 ps (run r009). Hung on the register tree after it was built, as the
-# register files are in the bank, the banks' pins spread from 335 to 616 ps against a 255 ps
-# target, because one trunk feeds banks up to 230 um apart (run r012).
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_CLUSTER_DIAMETER = 20
+# The banks are taken off the clock net before the tree is built (cts_setup.tcl) and hung on a
+# branch of their own after it (bank_clock.tcl), timed so that their registers are clocked with
+# the top's. With them on the net (run r036), the builder put them and the clock gates on one
+# tree and the ungated registers on another, behind a chain of delay buffers; the registers were
+# clocked 556 to 769 ps at SS, mean 667, with nothing in common but the root, and setup after the
+# tree was -212.5 ps. Taken off, on run r036's placement: 438 to 606 ps, mean 533, -145.4 ps.
+# Gates clustered within 30 um instead of the builder's 192 um: 446 to 595 ps, -140.8 ps; then
+# buffers ahead of the gates whose registers come early: 5% of the registers under 503 ps,
+# -136.9 ps. Without the subtrees' insertion delays the gated registers came up to 250 ps late
+# (368 to 618 ps at 5% and 95%), and -balance_levels changed nothing.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter 20 \
+  -macro_clustering_max_diameter 30 -macro_clustering_size 4 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW)/hcs_top/cts_setup.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/hcs_top/clock.tcl
-# Hold only after the tree; setup repair there is too slow at this size (clock.tcl says why).
-export TOP_CTS_REPAIR ?= hold
+# Slew, capacitance, setup and hold are repaired after the tree (clock.tcl says why);
+# TOP_CTS_REPAIR = hold repairs hold alone, and 0 stops at the tree.
+export TOP_CTS_REPAIR ?= 1
 export HOLD_SLACK_MARGIN = 15
 # The routed bank lost 50 to 70 ps of setup from global route to its extracted wires, so the
 # top's repair keeps a margin too, and slew and capacitance 20% under their limits.
 export SETUP_SLACK_MARGIN = 20
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+# Repair at global route (grt_repair.tcl): the estimate's signal wires scaled to read a little
+# slower than the global route's. On run r038's route, unscaled they read +9.8 ps at SS, the
+# route -124.3 ps, and at the ECO's 1.5 and 1.3 -296.2 ps (3,768 endpoints to repair).
+export TOP_GRT_WIRE_R_SCALE = 1.3
+export TOP_GRT_WIRE_C_SCALE = 1.2
 # Timing ECO: the estimate's wire scale is the bank's (run r037), not yet measured on the top.
 export ECO_WIRE_R_SCALE = 1.5
 export ECO_WIRE_C_SCALE = 1.3
 
 # Reports
 export SKIP_REPORT_METRICS = 1
+# Timing at SS and FF from the extraction, each corner annotated on its own
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/common/final_report.tcl

@@ -1,4 +1,4 @@
-# Bank final timing report
+# Final timing report
 
 # Annotate each corner with the extracted parasitics
 # The stock report reads the SPEF once, which leaves the fast corner a few ps off sign-off.
