@@ -82,3 +82,75 @@ after legalization                     setup +9.8 ps at SS (TNS 0), hold +11.6 p
 =====================================  ============================================
 
 The whole tree stage took 24 minutes at 8 threads (run r036's, hold repair only: 6 minutes).
+
+Global route and its repair
+---------------------------
+
+``make top-grt`` (the stage's settings of run r036) routed the repaired tree with no overflow in
+7 min 14 s (2,697,696 um of wire). Read with the global route's parasitics (a probe on
+``5_1_grt.odb``), the top was far from the estimate that the tree's repair had met:
+
+=====================================  ============================================
+Reading at SS setup / FF hold          run r038
+=====================================  ============================================
+placement estimate after the tree      +9.8 ps / +11.6 ps
+global route                           -124.3 ps (TNS -41.1 ns) / -63.9 ps (TNS -5.9 ns);
+                                       204 pins over the slew or capacitance limit at SS
+=====================================  ============================================
+
+The worst paths ran from ``u_core_ports.u_allocator`` and the banks' outputs into
+``u_resp_xbar.picked_primary`` and into bank 7's request inputs.
+
+``flow/hcs_top/grt_repair.tcl`` (``make top-grt-repair``) then repaired from the unrepaired copy
+of that route. Its first form, repair with the global route's own parasitics inside an incremental
+route, stopped in ``repair_design`` with GRT-0183 (heap underflow during 3D maze routing, on a net
+that the repair had made). Its second form repairs against the placement estimate with the
+signal wires scaled, then legalizes and routes the whole top again. At the ECO's scale (1.5 times
+the platform's resistance, 1.3 times its capacitance) the estimate read -296.2 ps with 3,768
+endpoints to repair; that run was stopped, and the scale set to 1.3 and 1.2, at which it read
+-168.3 ps (2,515 endpoints, hold -18.5 ps at FF):
+
+=====================================  ============================================
+Step                                   run r038
+=====================================  ============================================
+repair_design                          688 buffers in 644 nets, 221 resized (828 slew misses)
+setup repair (16 min)                  827 buffers, 5,193 resized (2,850 to another Vt), 176 pin
+                                       swaps, 20 clones, 61 buffers removed
+hold repair                            111 buffers (141 endpoints under the 15 ps margin)
+scaled estimate after repair           -59.3 ps (TNS -7.96 ns) / +5.2 ps
+global route again                     no overflow; -111.9 ps (TNS -10.1 ns) / -51.4 ps (TNS -3.2 ns)
+=====================================  ============================================
+
+The repair took TNS from -41.1 to -10.1 ns, but the worst path only from -124.3 to -111.9 ps:
+``u_bank3/wa_port[0]`` to ``u_resp_xbar.picked_primary[12]``, launched by bank 3, whose clock pin
+the global route's wires reached at 379.3 ps against the branch's target of 348.2 ps (the mean
+register arrival, 574.8 ps on these wires, less the view's 226.6 ps). In the branch, the BUFx8
+delay buffer drove 64.2 fF of trunk (112.9 ps of slew) and the BUFx12 after it took 158.4 ps.
+
+The banks' branch timed again on the global route
+--------------------------------------------------
+
+A probe swapped the branch's buffers in place: the column buffers and pair buffers as BUFx16f
+and the delay buffer as BUFx12 clocked the banks at 187.0 to 190.8 ps. ``retime_bank_branch``
+(``flow/hcs_top/bank_clock.tcl``, run at the end of ``grt_repair.tcl`` by
+``flow/hcs_top/grt_bank_branch.tcl``) makes every buffer of the branch a BUFx16f and delays the
+branch to its target again, in an incremental global route. Here it ran once on the repaired
+route by a wrapper (``load_design`` of that route, the stage's routing settings, then
+``grt_bank_branch.tcl``), since the repair had run before the step was written.
+
+=====================================  ============================================
+Reading at SS setup / FF hold          run r038
+=====================================  ============================================
+banks' clock pins                      338.1 to 356.2 ps, mean 343.2, target 348.2 (no delay
+                                       buffer added)
+global route, incremental              GRT-0115 (finished with congestion; no report written)
+after it                               -130.0 ps (TNS -7.26 ns) / -56.1 ps (TNS -4.54 ns)
+=====================================  ============================================
+
+With every buffer a BUFx16f the branch came 160 ps early in the probe but on target here, where
+the incremental route re-routed the branch's nets. The pair buffers' input wires stay the
+branch's slowest part (121.0 ps in the BUFx16f after the trunk). The worst paths are now the
+top's into the banks: ``u_ingress.wi_data[49]`` (clocked at 558.9 ps through the ingress write
+gate) to ``u_bank3/wi_data[49]`` (-125.9 ps), bank 3's ``wi_data[74]`` (-130.0 ps) and bank 7's
+``rq_be[9]`` (-103.4 ps). Detailed routing started from this route with that timing, to be
+repaired by the ECO on the routed database.

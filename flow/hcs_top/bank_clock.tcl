@@ -128,7 +128,40 @@ proc attach_bank_clocks {buffer_master delay_master} {
   global_connect
   estimate_parasitics -placement
 
-  # Delay the branch, or the registers, to the target
+  time_bank_branch $delay_master -placement
+}
+
+# Free name for a new cell
+proc free_inst_name {prefix} {
+  set index 0
+  while {[[ord::get_db_block] findInst $prefix$index] ne "NULL"} {
+    incr index
+  }
+  return $prefix$index
+}
+
+# Delay the banks' branch, or the registers, to the target
+# The branch's mean arrival should be the mean register arrival less the bank view's mean insertion
+# delay. Buffers are added behind the branch's root while the banks come early, or ahead of the
+# register tree's root while they come late. parasitics is -placement or -global_routing.
+proc time_bank_branch {delay_master parasitics} {
+  set block [ord::get_db_block]
+  set root [$block findInst bank_clock_root]
+  set branch [[$root findITerm Y] getNet]
+  set port_net [[$block findBTerm clk] getNet]
+  set root_load ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $root} {
+      set root_load $iterm
+    }
+  }
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [$inst findITerm clk]
+    }
+  }
+  lassign [$root getLocation] root_x root_y
   set insertion [bank_view_insertion $::env(BANK_VIEWS)/hcs_bank_slow.lib clk]
   set registers [mean_register_arrival clk]
   set banks [mean_iterm_arrival $pins]
@@ -140,15 +173,15 @@ proc attach_bank_clocks {buffer_master delay_master} {
     if {$banks < $target} {
       # Another buffer at the branch's root
       set loads [lsearch -all -inline -exact -not [$branch getITerms] [$root findITerm Y]]
-      insert_clock_delay $branch $loads $delay_master bank_clock_delay_$added $root_x $root_y
+      insert_clock_delay $branch $loads $delay_master [free_inst_name bank_clock_delay_] $root_x $root_y
     } else {
       # Another buffer ahead of the register tree's root
-      set delay [insert_clock_delay $port_net [list $root_load] $delay_master register_clock_delay_$added \
-        $root_x $root_y]
+      set delay [insert_clock_delay $port_net [list $root_load] $delay_master \
+        [free_inst_name register_clock_delay_] $root_x $root_y]
       set root_load [$delay findITerm A]
     }
     incr added
-    estimate_parasitics -placement
+    estimate_parasitics $parasitics
     set registers [mean_register_arrival clk]
     set banks [mean_iterm_arrival $pins]
     set target [expr {$registers - $insertion}]
@@ -157,6 +190,22 @@ proc attach_bank_clocks {buffer_master delay_master} {
   foreach iterm $pins {
     puts [format "  %s clock pin arrival %.1f ps" [[$iterm getInst] getName] [late_arrival $iterm]]
   }
+}
+
+# Time the banks' branch again on the global route
+# On run r038's global route the branch's BUFx8 and BUFx12 drove its long wires slowly: the banks
+# were clocked at 377.3 to 396.7 ps against a target of 348.2 (placement estimate: 289.2 against
+# 300.8), and bank 3's outputs set the worst paths (-108.3 ps). With every buffer of the branch a
+# BUFx16f they came at 187.0 to 190.8 ps, balanced within 4 ps. The global route must be
+# incremental (global_route -start_incremental), since the delay buffers make new nets.
+proc retime_bank_branch {tree_master delay_master} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^bank_clock_(buffer|delay)_} [$inst getName]]} {
+      replace_cell [$inst getName] $tree_master
+    }
+  }
+  estimate_parasitics -global_routing
+  time_bank_branch $delay_master -global_routing
 }
 
 # Spread of the registers' clock arrivals at SS: minimum, 5th and 95th percentiles, maximum

@@ -39,6 +39,7 @@ source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -global_routing
 report_stage_slack repaired
 report_check_types -max_slew -max_capacitance -violators -corner slow
+source $::env(TOP_FLOW)/hcs_top/grt_bank_branch.tcl
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

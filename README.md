@@ -16,7 +16,7 @@ routed picture before its ECO is `runs/images/bank_route_r028.png`).
 
 ## Status
 
-The design is **not signed off**. The bank partition is built at 0.65 target density, 63.72 um tall, so that the top's spine is 86.4 um instead of 76.1. Its ECO rounds (`flow/common/eco.tcl`) time the nets that they make or change by a placement estimate scaled to the bank's extraction (1.5 times the platform's wire resistance, 1.3 times its capacitance), read the extraction again after each repair pass for every net whose pins stayed put, split repeater nets of 32 loads or more on the paths within the 40 ps margin, lock the cells that they leave alone, and repair against that margin. Six rounds from run r033's route (runs r034 and r037, `runs/r036_r037_top_route_and_bank_eco.rst`) give, in the flow's own final report, setup +23.1 ps at SS and hold +4.8 ps at FF (run r034's third round: -26.7 ps, SIGNOFF OPEN). The whole sign-off of that bank (`make bank-signoff`, then again with `--record`) gives **SIGNOFF PASS**: 27 checks pass, setup +31.6 ps at SS, hold +5.3 ps at FF, port skew 40.8 ps at SS against 47.05, clock slew 48.3 ps at TT, IR drop 0.381%, DRC and LVS clean, and `runs/signoff.csv` now holds its figures (cell area 3,109.2 um2, core 5,784.2 um2, die 6,124.8 um2). The top with the halo on the banks' grid (run r036) is routed for the first time: 0 violations by the detailed router's count after 22 iterations (2 h 44 min, 39.8 GB). Its timing, extracted, is far off: setup -515.7 ps at SS (TNS -601.5 ns), hold -62.1 ps at FF, 2,249 pins over the slew limit; no repair has run since the tree's hold repair, and the tree puts the top registers' 660 ps of insertion delay in separate branches (clocked at 556 to 769 ps at SS), so on-chip variation takes most of it on both sides of a path. A sign-off run on the routed top limited to routing and timing (`--only routing,timing`) passes routing (no open, no short, the technology rules hold), corners, parasitics, sdc, constrained and exceptions, and puts setup at -517.8 ps at SS (4,868 of 56,986 endpoints) hold at -62.1 ps at FF, clock slew at 197.1 ps at TT and port-register skew at 86.6 ps at SS, each in `signoff/pending`; its drc, lvs, ir and the rest have not been run on this route.
+The design is **not signed off**. The bank partition is built at 0.65 target density, 63.72 um tall, so that the top's spine is 86.4 um instead of 76.1. Its ECO rounds (`flow/common/eco.tcl`) time the nets that they make or change by a placement estimate scaled to the bank's extraction (1.5 times the platform's wire resistance, 1.3 times its capacitance), read the extraction again after each repair pass for every net whose pins stayed put, split repeater nets of 32 loads or more on the paths within the 40 ps margin, lock the cells that they leave alone, and repair against that margin. Six rounds from run r033's route (runs r034 and r037, `runs/r036_r037_top_route_and_bank_eco.rst`) give, in the flow's own final report, setup +23.1 ps at SS and hold +4.8 ps at FF (run r034's third round: -26.7 ps, SIGNOFF OPEN). The whole sign-off of that bank (`make bank-signoff`, then again with `--record`) gives **SIGNOFF PASS**: 27 checks pass, setup +31.6 ps at SS, hold +5.3 ps at FF, port skew 40.8 ps at SS against 47.05, clock slew 48.3 ps at TT, IR drop 0.381%, DRC and LVS clean, and `runs/signoff.csv` now holds its figures (cell area 3,109.2 um2, core 5,784.2 um2, die 6,124.8 um2). The top with the halo on the banks' grid (run r036) is routed for the first time: 0 violations by the detailed router's count after 22 iterations (2 h 44 min, 39.8 GB). Its timing, extracted, is far off: setup -515.7 ps at SS (TNS -601.5 ns), hold -62.1 ps at FF, 2,249 pins over the slew limit; no repair has run since the tree's hold repair, and the tree puts the top registers' 660 ps of insertion delay in separate branches (clocked at 556 to 769 ps at SS), so on-chip variation takes most of it on both sides of a path. The top is being rebuilt (run r038, `runs/r038_top_tree.rst`) from synthesis on the signed-off bank's views, with a new clock tree: the banks are taken off the tree builder and hung on an H-tree of their own, timed so that their registers are clocked with the top's, the clock gates are clustered within 30 um, and gates whose registers come early get buffers ahead of them. The top's registers are now clocked at 461 to 593 ps at SS (run r036: 556 to 769 ps), and setup after the tree read -141.1 ps (-212.5 ps in run r036); the tree stage now repairs slew, setup and hold, and reached +9.8 ps at SS and +11.6 ps at FF on the placement estimate. The global route's wires read -124.3 ps; a repair stage at global route (`flow/hcs_top/grt_repair.tcl`) and the banks' branch timed again on the global route left it at -130.0 ps (TNS -7.26 ns, from -41.1) and hold at -56.1 ps at FF, with no overflow. Its detailed route is running; the figures below for the routed top are still run r036's. A sign-off run on run r036's routed top limited to routing and timing (`--only routing,timing`) passes routing (no open, no short, the technology rules hold), corners, parasitics, sdc, constrained and exceptions, and puts setup at -517.8 ps at SS (4,868 of 56,986 endpoints) hold at -62.1 ps at FF, clock slew at 197.1 ps at TT and port-register skew at 86.6 ps at SS, each in `signoff/pending`; its drc, lvs, ir and the rest have not been run on this route.
 
 The top's last whole `signoff` run is that of run r026d at commit 8c5c044: routed, but dirty (one iteration of
 detailed routing left 169,619 violations, nearly all in the spine), SIGNOFF FAIL. It passed lock, design, bench,
@@ -51,7 +51,8 @@ each run's commit).
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS | rebuilt bank (r020), at 9b4146d and 18a5c3d |
 | Bank sign-off at 0.65 density | SIGNOFF PASS | SIGNOFF PASS: setup +31.6 ps at SS, hold +5.3 ps at FF, 27 checks pass | r037 after six ECO rounds, commit 8ebbb89's flow |
 | Top setup slack at SS, placed | within 5% of 941 ps | -30.4 ps, TNS -0.12 ns | r026 (commit 5bb284d) |
-| Top setup slack at SS, after the clock tree | at least 0 | -124.5 ps, TNS -41.7 ns, with hold repair and no setup repair (missed) | r026 |
+| Top setup slack at SS, after the clock tree | at least 0 | +9.8 ps (hold +11.6 ps at FF), placement estimate, after slew, setup and hold repair | r038 (commit 99f6efc) |
+| Top setup slack at SS, global route | at least 0 | -130.0 ps, TNS -7.26 ns; hold -56.1 ps at FF (missed) | r038, after the repair at global route |
 | Top setup and hold slack, extracted | at least 0 | setup -517.8 ps at SS (4,868 endpoints, -594.2 ns), hold -62.1 ps at FF, no repair since the tree (missed) | sign-off --only routing,timing on the routed r036 |
 | Top global-route overflow | 0 | 0 after the tree, on the lower bank and the M3 grid | r029b, r030, r032, r036 (with the grid's halo, ac9d7d7) |
 | Top detailed-route violations | 0 | 0 after 22 iterations; the sign-off's routing check passes | r036 (commit ac9d7d7's flow), sign-off --only routing,timing |
@@ -117,7 +118,8 @@ Open, each in `signoff/pending` with its figure:
   2,249 pins over the slew limit and 8 over capacitance. No repair has run since the tree's hold repair; the ECO
   script now serves the top too (`make top-eco`), not yet run there. After the tree (-212.5 ps), the worst paths
   are the response crossbar's free flags, launched at 761.3 ps and captured at 558.8 ps with no common clock path:
-  the tree's 660 ps of insertion delay lies in separate branches, so the top needs a shared trunk that carries it.
+  the tree's 660 ps of insertion delay lay in separate branches. Run r038 rebuilds the tree (banks on a branch of
+  their own; registers at 461 to 593 ps) and repairs after it and at global route; its route is not yet finished.
 - Flat timing across both levels on that route (own script): setup -676.0 ps at SS and hold -116.4 ps at FF, and
   every bank boundary over its budget. The top's registers are clocked at 151.6 to 970.7 ps (mean 808.9) against
   the banks' 651.9 to 776.2 ps at SS.
@@ -136,8 +138,10 @@ Open, each in `signoff/pending` with its figure:
   15,000 cells.
 - Ingress does not accept interleaved headers. The interface requires each header in one piece; the protocol model's
   interleaved case (`tests/cases/murphi_pool_exhaustion_interleaved.case`) stalls the RTL and is not in the cases run.
-- The top's clock tree balances the banks as macros; a trunk along the spine that reaches the banks early is not
-  built yet, and hanging the banks on the register tree afterwards failed (run r012).
+- The top's clock tree (run r038): the banks' branch is a hand-built H-tree whose long trunk wires, on the global
+  route, make its pair buffers the slowest part of it (121 ps in a BUFx16f); the tree builder refused to build it
+  (CTS-0065). The branch was timed on the placement estimate and again on the global route; it has not yet been read
+  on a routed top. The clock gates' subtrees still spread the gated registers by about 90 ps at SS.
 - The four-state simulation runs on a synthesized netlist, because Icarus cannot elaborate the RTL.
 
 ## Using the repository
