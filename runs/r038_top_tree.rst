@@ -154,3 +154,71 @@ top's into the banks: ``u_ingress.wi_data[49]`` (clocked at 558.9 ps through the
 gate) to ``u_bank3/wi_data[49]`` (-125.9 ps), bank 3's ``wi_data[74]`` (-130.0 ps) and bank 7's
 ``rq_be[9]`` (-103.4 ps). Detailed routing started from this route with that timing, to be
 repaired by the ECO on the routed database.
+
+Detailed route and finish
+-------------------------
+
+``make top-route`` (7 threads, alone on the machine) routed the top to 0 violations in 2 h 29 min
+of detailed routing (2 h 32 min for the stage), peak 36.1 GB: 72,145 violations after the first
+iteration, 23,236 after the second, and none after the last (run r036: 72,058, 24,063, 22 iterations,
+39.8 GB). ``make top-final`` took 10 min 25 s, with ``flow/common/final_report.tcl`` now run at the
+top too (``6_final_timing.rpt``, each corner annotated from the extraction on its own).
+
+=====================================  ============================================
+Final report (extracted)               run r038 (run r036)
+=====================================  ============================================
+setup at SS                            -262.4 ps, TNS -127.9 ns (-515.7 ps, -601.5 ns)
+hold at FF                             -69.6 ps, TNS -6.54 ns (-62.1 ps)
+hold at SS                             -65.4 ps, TNS -1.67 ns
+setup at FF                            +65.0 ps
+pins over the slew limit at SS         1,034 (2,249), worst 613.6 ps at ``place32548/A``
+pins over the capacitance limit        2, worst 103.5 fF against 92.16 at ``place33964/Y``
+=====================================  ============================================
+
+The worst setup path is a request byte enable of port 1's front,
+``u_core_ports.g_front[1].u_front.rq_be[1]``, clocked at 595.8 ps, through an INVx4 and three
+repeaters (BUFx5, BUFx5, BUFx2) that each drive 35 to 69 fF of routed wire (190.7, 187.0 and
+297.1 ps) to ``u_bank7/rq_be[9]``, whose clock pin the extraction reaches at 314.6 ps; bank 3's
+copy of the same net is next. These are the placement's repeaters on the request nets that run
+the length of the spine; the repair at global route read them on the scaled estimate, not on
+their routed wires. The worst hold paths are scan inputs between port fronts
+(``g_front[5].u_front.rq_op[1]`` to ``g_front[7].u_front.second[94]/SI``, -42.7 ps in the list).
+
+The layout picture is ``runs/images/top_route_r038.png`` (``make top-image
+TOP_IMAGE_STAGE=6_final``).
+
+Sign-off, routing and timing
+----------------------------
+
+``signoff run signoff/hcs_top.toml --only routing,timing --out build/signoff_top_r038`` on the
+routed top (``build/hcs_top`` linked to run r038's folder):
+
+=====================================  ============================================
+Check                                  run r038 (run r036)
+=====================================  ============================================
+routing                                pass, 6 of 6 (pass)
+parasitics, corners                    pass
+setup at SS                            -262.4 ps at 2,178 of 56,987 endpoints, -122.8 ns in all
+                                       (-517.8 ps at 4,868, -594.2 ns)
+setup at TT                            -25.6 ps at 3 endpoints (bank 3's ``wi_data[74]``)
+output setup at SS                     -109.9 ps at 95 of 1,013 (port 5's response data)
+                                       (-116.4 ps)
+hold at FF                             -69.6 ps at 292 endpoints, -2.88 ns (-62.1 ps at 579)
+hold at SS                             -42.0 ps at 34 (scan_in[85] into the west gather)
+                                       (-40.6 ps at 59)
+slew                                   988 pins over at SS (worst 613.6 ps against 320), 402 at
+                                       TT, 399 at FF (2,241 at SS)
+capacitance                            2 pins over (103.1 fF against 92.16) (7 to 8)
+clock slew at TT                       341.7 ps against 60 at 280 of 24,168 clock pins, worst at
+                                       ``g_front[7].u_front.rq_data[13]/CLK`` (197.1 ps at 490)
+port-register skew                     122.2 ps at SS against 47.05, 901 of 3,896 over; 117.9 ps
+                                       at TT, 115.4 ps at FF (86.6 ps at SS)
+sdc, constrained, exceptions           pass
+=====================================  ============================================
+
+The command's verdict: SIGNOFF PARTIAL (6 checks pass; slack, clocks and electrical open; the
+rest not run). The clock misses are new at port 7's front, whose ``rq_data`` registers are
+clocked 122 ps after the port registers' mean at SS with 341.7 ps of slew at TT; that branch has
+not been traced yet. The next step is the ECO on this routed top (``make top-eco``, written for
+both levels and not yet run at the top), for the spine's long request nets, the slew misses and
+hold, and the clock branch at port 7's front.

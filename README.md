@@ -7,16 +7,16 @@ partitions (`hcs_bank`, five fakeregfile_128x64 SRAMs each) under a top level (`
 distribution, the response crossbar, the ingress writer, the egress walker and packer, and the control registers.
 The target is ASAP7 at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C.
 
-![Routed top level](runs/images/top_route_r036.png)
+![Routed top level](runs/images/top_route_r038.png)
 
-The picture shows the routed top of run r036 (475.0 x 216.0 um, supply straps and fill hidden): the two rows of
+The picture shows the routed top of run r038 (475.0 x 216.0 um, supply straps and fill hidden): the two rows of
 four banks, the south row mirrored, and the top's cells and wires in the 86.4 um spine between them and near the
 edge pins in the side margins. The bank partition is 96.12 x 63.72 um at its 0.65 target density (run r028; its
 routed picture before its ECO is `runs/images/bank_route_r028.png`).
 
 ## Status
 
-The design is **not signed off**. The bank partition is built at 0.65 target density, 63.72 um tall, so that the top's spine is 86.4 um instead of 76.1. Its ECO rounds (`flow/common/eco.tcl`) time the nets that they make or change by a placement estimate scaled to the bank's extraction (1.5 times the platform's wire resistance, 1.3 times its capacitance), read the extraction again after each repair pass for every net whose pins stayed put, split repeater nets of 32 loads or more on the paths within the 40 ps margin, lock the cells that they leave alone, and repair against that margin. Six rounds from run r033's route (runs r034 and r037, `runs/r036_r037_top_route_and_bank_eco.rst`) give, in the flow's own final report, setup +23.1 ps at SS and hold +4.8 ps at FF (run r034's third round: -26.7 ps, SIGNOFF OPEN). The whole sign-off of that bank (`make bank-signoff`, then again with `--record`) gives **SIGNOFF PASS**: 27 checks pass, setup +31.6 ps at SS, hold +5.3 ps at FF, port skew 40.8 ps at SS against 47.05, clock slew 48.3 ps at TT, IR drop 0.381%, DRC and LVS clean, and `runs/signoff.csv` now holds its figures (cell area 3,109.2 um2, core 5,784.2 um2, die 6,124.8 um2). The top with the halo on the banks' grid (run r036) is routed for the first time: 0 violations by the detailed router's count after 22 iterations (2 h 44 min, 39.8 GB). Its timing, extracted, is far off: setup -515.7 ps at SS (TNS -601.5 ns), hold -62.1 ps at FF, 2,249 pins over the slew limit; no repair has run since the tree's hold repair, and the tree puts the top registers' 660 ps of insertion delay in separate branches (clocked at 556 to 769 ps at SS), so on-chip variation takes most of it on both sides of a path. The top is being rebuilt (run r038, `runs/r038_top_tree.rst`) from synthesis on the signed-off bank's views, with a new clock tree: the banks are taken off the tree builder and hung on an H-tree of their own, timed so that their registers are clocked with the top's, the clock gates are clustered within 30 um, and gates whose registers come early get buffers ahead of them. The top's registers are now clocked at 461 to 593 ps at SS (run r036: 556 to 769 ps), and setup after the tree read -141.1 ps (-212.5 ps in run r036); the tree stage now repairs slew, setup and hold, and reached +9.8 ps at SS and +11.6 ps at FF on the placement estimate. The global route's wires read -124.3 ps; a repair stage at global route (`flow/hcs_top/grt_repair.tcl`) and the banks' branch timed again on the global route left it at -130.0 ps (TNS -7.26 ns, from -41.1) and hold at -56.1 ps at FF, with no overflow. Its detailed route is running; the figures below for the routed top are still run r036's. A sign-off run on run r036's routed top limited to routing and timing (`--only routing,timing`) passes routing (no open, no short, the technology rules hold), corners, parasitics, sdc, constrained and exceptions, and puts setup at -517.8 ps at SS (4,868 of 56,986 endpoints) hold at -62.1 ps at FF, clock slew at 197.1 ps at TT and port-register skew at 86.6 ps at SS, each in `signoff/pending`; its drc, lvs, ir and the rest have not been run on this route.
+The design is **not signed off**. The bank partition is built at 0.65 target density, 63.72 um tall, so that the top's spine is 86.4 um instead of 76.1. Its ECO rounds (`flow/common/eco.tcl`) time the nets that they make or change by a placement estimate scaled to the bank's extraction (1.5 times the platform's wire resistance, 1.3 times its capacitance), read the extraction again after each repair pass for every net whose pins stayed put, split repeater nets of 32 loads or more on the paths within the 40 ps margin, lock the cells that they leave alone, and repair against that margin. Six rounds from run r033's route (runs r034 and r037, `runs/r036_r037_top_route_and_bank_eco.rst`) give, in the flow's own final report, setup +23.1 ps at SS and hold +4.8 ps at FF (run r034's third round: -26.7 ps, SIGNOFF OPEN). The whole sign-off of that bank (`make bank-signoff`, then again with `--record`) gives **SIGNOFF PASS**: 27 checks pass, setup +31.6 ps at SS, hold +5.3 ps at FF, port skew 40.8 ps at SS against 47.05, clock slew 48.3 ps at TT, IR drop 0.381%, DRC and LVS clean, and `runs/signoff.csv` now holds its figures (cell area 3,109.2 um2, core 5,784.2 um2, die 6,124.8 um2). The top with the halo on the banks' grid (run r036) is routed for the first time: 0 violations by the detailed router's count after 22 iterations (2 h 44 min, 39.8 GB). Its timing, extracted, is far off: setup -515.7 ps at SS (TNS -601.5 ns), hold -62.1 ps at FF, 2,249 pins over the slew limit; no repair has run since the tree's hold repair, and the tree puts the top registers' 660 ps of insertion delay in separate branches (clocked at 556 to 769 ps at SS), so on-chip variation takes most of it on both sides of a path. The top is being rebuilt (run r038, `runs/r038_top_tree.rst`) from synthesis on the signed-off bank's views, with a new clock tree: the banks are taken off the tree builder and hung on an H-tree of their own, timed so that their registers are clocked with the top's, the clock gates are clustered within 30 um, and gates whose registers come early get buffers ahead of them. The top's registers are now clocked at 461 to 593 ps at SS (run r036: 556 to 769 ps), and setup after the tree read -141.1 ps (-212.5 ps in run r036); the tree stage now repairs slew, setup and hold, and reached +9.8 ps at SS and +11.6 ps at FF on the placement estimate. The global route's wires read -124.3 ps; a repair stage at global route (`flow/hcs_top/grt_repair.tcl`) and the banks' branch timed again on the global route left it at -130.0 ps (TNS -7.26 ns, from -41.1) and hold at -56.1 ps at FF, with no overflow. Detailed routing took it to 0 violations (2 h 29 min, 36.1 GB), and a sign-off run limited to routing and timing (`--only routing,timing`) on it passes routing, parasitics, corners, sdc, constrained and exceptions, and puts setup at -262.4 ps at SS (2,178 of 56,987 endpoints, -122.8 ns in all; run r036: -517.8 ps at 4,868 endpoints), hold at -69.6 ps at FF (292 endpoints) and 988 pins over the slew limit at SS (run r036: 2,241), while the clocks got worse at a few places: clock slew up to 341.7 ps at TT at 280 clock pins (run r036: 197.1 ps at 490) and port-register skew of 122.2 ps at SS (run r036: 86.6 ps), each in `signoff/pending`. The worst paths are the request nets that run the length of the spine, through placement repeaters that each drive 35 to 69 fF of routed wire; no ECO has yet run on this route, and its GDS, drc, lvs, ir and the rest of the whole sign-off have not been run on it.
 
 The top's last whole `signoff` run is that of run r026d at commit 8c5c044: routed, but dirty (one iteration of
 detailed routing left 169,619 violations, nearly all in the spine), SIGNOFF FAIL. It passed lock, design, bench,
@@ -53,9 +53,9 @@ each run's commit).
 | Top setup slack at SS, placed | within 5% of 941 ps | -30.4 ps, TNS -0.12 ns | r026 (commit 5bb284d) |
 | Top setup slack at SS, after the clock tree | at least 0 | +9.8 ps (hold +11.6 ps at FF), placement estimate, after slew, setup and hold repair | r038 (commit 99f6efc) |
 | Top setup slack at SS, global route | at least 0 | -130.0 ps, TNS -7.26 ns; hold -56.1 ps at FF (missed) | r038, after the repair at global route |
-| Top setup and hold slack, extracted | at least 0 | setup -517.8 ps at SS (4,868 endpoints, -594.2 ns), hold -62.1 ps at FF, no repair since the tree (missed) | sign-off --only routing,timing on the routed r036 |
+| Top setup and hold slack, extracted | at least 0 | setup -262.4 ps at SS (2,178 endpoints, -122.8 ns), hold -69.6 ps at FF (292 endpoints), no ECO yet (missed; r036: -517.8 ps) | sign-off --only routing,timing on the routed r038 (commit d5728ee's flow) |
 | Top global-route overflow | 0 | 0 after the tree, on the lower bank and the M3 grid | r029b, r030, r032, r036 (with the grid's halo, ac9d7d7) |
-| Top detailed-route violations | 0 | 0 after 22 iterations; the sign-off's routing check passes | r036 (commit ac9d7d7's flow), sign-off --only routing,timing |
+| Top detailed-route violations | 0 | 0; the sign-off's routing check passes | r036 (commit ac9d7d7's flow) and r038 (commit d5728ee's flow), sign-off --only routing,timing |
 | Top DRC and LVS | clean | 27 of 30 DRC items fail; 2,847 shorts (missed) | sign-off of r026d at 8c5c044 |
 | Top IR drop, bump-fed | at most 2.5% | 5.81% VDD, 6.37% VSS (missed) | sign-off of r026d at 8c5c044 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL | r026d at 8c5c044 |
@@ -111,16 +111,17 @@ Open, each in `signoff/pending` with its figure:
   detailed router's count, in 22 iterations, after the banks' grid got a 0.9 um halo that keeps the spine's M3
   straps and their stacks off the banks' pin edges (run r035 had stalled at 476 to 737 violations there). The
   sign-off's routing check passes on that route (`--only routing,timing`); its drc and lvs have not yet been run on
-  it, nor has the top's GDS been written from it (the last whole top sign-off, of run r026d, failed both). The abstract that the top was routed with (the bank's views written before its
-  ECO) has obstructions 0.24 um narrower at the bank's west edge and 0.05 um at its east edge than the final bank's.
-- The top's timing: on the routed top of run r036, extracted, setup -515.7 ps at SS (TNS -601.5 ns; port 0's front
-  through a BUFx6f into 115 fF to four banks' request data, 1,330 ps of slew at the far end), hold -62.1 ps at FF,
-  2,249 pins over the slew limit and 8 over capacitance. No repair has run since the tree's hold repair; the ECO
-  script now serves the top too (`make top-eco`), not yet run there. After the tree (-212.5 ps), the worst paths
-  are the response crossbar's free flags, launched at 761.3 ps and captured at 558.8 ps with no common clock path:
-  the tree's 660 ps of insertion delay lay in separate branches. Run r038 rebuilds the tree (banks on a branch of
-  their own; registers at 461 to 593 ps) and repairs after it and at global route; its route is not yet finished.
-- Flat timing across both levels on that route (own script): setup -676.0 ps at SS and hold -116.4 ps at FF, and
+  it, nor has the top's GDS been written from it (the last whole top sign-off, of run r026d, failed both). Run r038
+  routes the top again, on the signed-off bank's own views, to 0 violations, and passes the same routing check; its
+  GDS, drc and lvs have not been run either.
+- The top's timing and clocks: run r038 (`runs/r038_top_tree.rst`) rebuilt the tree (banks on a branch of their
+  own; registers at 461 to 593 ps at SS instead of 556 to 769), repaired after it and at global route, and routed to
+  0 violations. The sign-off (`--only routing,timing`) reads setup -262.4 ps at SS (2,178 endpoints; run r036:
+  -517.8 ps at 4,868), output setup -109.9 ps, hold -69.6 ps at FF, 988 pins over the slew limit at SS, clock slew
+  341.7 ps at TT at port 7's front and port-register skew 122.2 ps. The worst paths are the request nets that run
+  the length of the spine, through placement repeaters into 35 to 69 fF of routed wire each. The ECO script serves
+  the top too (`make top-eco`) but has not yet run there; the top's GDS has not been written from this route.
+- Flat timing across both levels on run r026d's route (own script; not yet run on run r038's): setup -676.0 ps at SS and hold -116.4 ps at FF, and
   every bank boundary over its budget. The top's registers are clocked at 151.6 to 970.7 ps (mean 808.9) against
   the banks' 651.9 to 776.2 ps at SS.
 - IR drop with the bump feed points: 5.81% on VDD and 6.37% on VSS against 2.5%, worst inside banks 2 and 4 (the
