@@ -199,9 +199,36 @@ puts "eco: $cloned clock drivers cloned, $upsized clock gates upsized"
 # loads) clones, fed from its input, for groups of at most 24 loads taken in order of x, placed at
 # each group's centre: the ECO's estimate then read +27.2 ps against -11.5 ps (hold -2.9 ps, left
 # to hold repair).
+# A repeater net whose far loads see a slew over 200 ps at SS in the extraction is split in two
+# halves by x, whatever its load count: after run r040's second round the worst path (-80.7 ps)
+# ran from the input port er_index[2] through place3311 (BUFx6f, 12 loads, 42.4 fF), whose own
+# output slew was 24.1 ps and whose loads saw 351 to 363 ps (118 ps of wire to _21743_/B), over
+# the 320 ps limit; two rounds of repair left that net as it was.
 set split_fanout 32
 set split_group 24
+set split_slew 200.0
 set split_nets [dict create]
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    set worst [expr {max($worst, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+  }
+  return $worst
+}
+foreach net [get_nets -hierarchical *] {
+  set drivers [get_pins -of_objects $net -filter "direction==output"]
+  if {[llength $drivers] != 1 || [sta::is_clock $drivers]} {
+    continue
+  }
+  if {![regexp {^BUF} [get_property [get_cells -of_objects $drivers] ref_name]]} {
+    continue
+  }
+  set slew [worst_load_slew $net]
+  if {$slew > $split_slew && [llength [get_pins -of_objects $net -filter "direction==input"]] >= 2} {
+    dict set split_nets [get_full_name $drivers] 2
+    puts [format "eco: %s drives loads at up to %.1f ps of slew" [get_full_name $drivers] $slew]
+  }
+}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 \
     -slack_max $eco_setup_margin] {
   foreach pin [[$path_end path] pins] {
@@ -213,7 +240,8 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 300 -endpo
       continue
     }
     set net [get_nets -of_objects $pin]
-    if {[llength [get_pins -of_objects $net -filter "direction==input"]] >= $split_fanout} {
+    if {[llength [get_pins -of_objects $net -filter "direction==input"]] >= $split_fanout &&
+        ![dict exists $split_nets [get_full_name $pin]]} {
       dict set split_nets [get_full_name $pin] 1
     }
   }
@@ -237,7 +265,7 @@ foreach pin_name [dict keys $split_nets] {
   }
   set loads [lsort -integer -index 0 $loads]
   set count [llength $loads]
-  set groups [expr {($count + $split_group - 1) / $split_group}]
+  set groups [expr {max(($count + $split_group - 1) / $split_group, [dict get $split_nets $pin_name])}]
   set size [expr {($count + $groups - 1) / $groups}]
   for {set group 1} {$group < $groups} {incr group} {
     set iterms {}
@@ -451,7 +479,8 @@ foreach net [$block getNets] {
 puts "eco: $changed nets rerouted"
 
 # Route the changed nets
-# A level whose global route is resistance-aware (the top's, run r039) routes them so too.
+# A level whose global route is resistance-aware routes them so too (neither is since run r040;
+# config.mk of the top says why).
 set eco_route_options {}
 set route_args {}
 if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} {

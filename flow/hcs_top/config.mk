@@ -97,17 +97,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/hcs_top/global_route.tcl
 # overflow is left, so that every later class of violation shows; the overflow is recorded with
 # the run. Repair after global route is skipped in this first pass: the tree stage has already
 # repaired setup and hold, and the incremental repair would rerun for every net it touches.
-# The router weighs each layer's resistance for the 10% of nets with the worst slack
-# (-resistance_aware). On run r039's tree, read with the global route's parasitics, that gave setup
-# -22.5 ps at SS (TNS -0.74 ns) and hold -6.5 ps at FF, against -132.0 ps (TNS -31.7 ns) and
-# -37.4 ps without it; both routes without overflow, 1.2% less wire, 7% more M6 and 15% more M7
-# demand, the route 24 minutes instead of 14. The worst routed paths of run r038 were request
-# nets along the spine, each repeater into 35 to 69 fF of wire. The detailed route from it
-# converged more slowly than run r038's (94,272, 52,053 and 58,324 violations after its first three
-# iterations, against 72,145, 23,236 and 22,224) and was stopped there: not yet known to reach 0
-# from these guides.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose \
-  -resistance_aware -critical_nets_percentage 10
+# The route is not resistance-aware. With -resistance_aware (run r039), read with the global
+# route's parasitics, setup at SS was -22.5 ps (TNS -0.74 ns) against -132.0 ps (TNS -31.7 ns) from
+# the same tree, but the router took the pins of nets far beyond the critical ones up via stacks
+# (1,295,281 vias against 1,194,869; a critical-net share of 10, 5 or 3 gave the same counts, run
+# r040), and the detailed route from those guides did not converge (58,324 violations after its
+# third iteration, against 22,224 from plain guides in run r038). The routed top is repaired by the
+# ECO instead.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Placement and scan

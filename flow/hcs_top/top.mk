@@ -7,10 +7,10 @@ TOP_LOGS := $(TOP_WORK)/logs/asap7/hcs_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/hcs_top/base
 TOP_CPUS ?= 8-13
 TOP_THREADS ?= 6
-# Repair at global route (grt_repair.tcl), off by default. With the resistance-aware route the
-# global route's own wires read far better than the scaled estimate that this repair meets (run
-# r039: -22.5 ps at SS against -132.0 ps without it), so the top goes from its global route to
-# detailed routing, and the routed top is repaired by the ECO instead.
+# Repair at global route (grt_repair.tcl), off by default. It repairs against a scaled placement
+# estimate that knows no layers: in run r038 it took TNS at global route from -41.1 to -10.1 ns but
+# the worst path only from -124.3 to -111.9 ps, and the routed top read -262.4 ps, so the routed top
+# is repaired by the ECO on its extraction instead.
 TOP_GRT_REPAIR ?= 0
 
 # The platform sets its own DONT_USE_CELLS, so the full list goes on the command line.
