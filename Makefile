@@ -38,7 +38,7 @@ BANK_ORFS = taskset -c $(BANK_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME)
   DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(BANK_WORK) NUM_CORES=$(BANK_THREADS) \
   DONT_USE_CELLS='$(BANK_DONT_USE)'
 
-.PHONY: bank-synth bank-floorplan bank-place bank-timing bank-early bank-cts bank-grt bank-route bank-final bank-eco \
+.PHONY: bank-synth bank-floorplan bank-place bank-timing bank-early bank-cts bank-grt bank-route bank-final bank-eco bank-eco-rounds \
   bank-gds bank-views bank-image bank-signoff check-floorplan check-floorplan-bad clean-bank
 
 bank-synth:
@@ -73,6 +73,19 @@ bank-final:
 # Timing ECO on the routed bank against its extracted wires, then the final stage again
 bank-eco:
 	$(call eco_round,$(BANK_ORFS),$(BANK_RESULTS))
+
+# ECO rounds until the final report meets setup at SS and hold at FF, at most six
+# Each round's rerouting leaves misses that only the next extraction shows. Run r040's rebuilt bank
+# read -139.2 ps at SS routed, -71.5 and -80.7 ps after its first two rounds, and +7.9 ps (hold
+# +4.0 ps at FF) after its third, the first with the split of repeater nets by their loads' slew
+# (SIGNOFF PASS); run r037's bank took six. A clean rebuild runs every round with the script as it
+# now stands, which has not been done.
+bank-eco-rounds:
+	for round in 1 2 3 4 5 6; do \
+	  $(MAKE) --no-print-directory bank-eco || exit 1; \
+	  python3 scripts/timing_met.py $(BANK_REPORTS)/6_final_timing.rpt; status=$$?; \
+	  if [ $$status = 0 ]; then exit 0; elif [ $$status != 1 ]; then exit 1; fi; \
+	done; echo "bank-eco-rounds: timing not met after six rounds"; exit 1
 
 bank-gds:
 	$(BANK_ORFS) do-gds
@@ -149,18 +162,7 @@ ci:
 .PHONY: all handoff signoff top-signoff
 
 all:
-	$(MAKE) --no-print-directory bank-place bank-cts bank-grt bank-route bank-final bank-eco
-	# Five more ECO rounds: each round's rerouting leaves misses that only the next extraction shows
-	# (runs r034 and r037: -49.7 ps at SS and -18.0 ps of hold at FF after the first round, -28.0,
-	# -26.7, -31.4 and -11.5 ps after the next four, +23.1 ps and +4.8 ps after the sixth). The
-	# rounds ran as eco.tcl grew: the first three without the extraction read again, the fourth
-	# without the scaled estimate, the fifth without the load split; a rebuild from a clean
-	# checkout runs every round with the script as it stands, which has not been done.
-	$(MAKE) --no-print-directory bank-eco
-	$(MAKE) --no-print-directory bank-eco
-	$(MAKE) --no-print-directory bank-eco
-	$(MAKE) --no-print-directory bank-eco
-	$(MAKE) --no-print-directory bank-eco
+	$(MAKE) --no-print-directory bank-place bank-cts bank-grt bank-route bank-final bank-eco-rounds
 	$(MAKE) --no-print-directory bank-gds bank-views
 	$(MAKE) --no-print-directory top-place top-cts top-grt top-route top-final top-gds
 	$(MAKE) --no-print-directory handoff

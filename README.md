@@ -51,10 +51,10 @@ each run's commit).
 | Bank IR drop | at most 0.5% | 0.380% | sign-off of the rebuilt bank (r020) at 9b4146d |
 | Bank DRC and LVS | clean | clean | sign-off of the rebuilt bank (r020) at 9b4146d |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS | rebuilt bank (r020), at 9b4146d and 18a5c3d |
-| Bank sign-off at 0.65 density | SIGNOFF PASS | SIGNOFF PASS: setup +31.6 ps at SS, hold +5.3 ps at FF, 27 checks pass | r037 after six ECO rounds, commit 8ebbb89's flow |
+| Bank sign-off at 0.65 density | SIGNOFF PASS | SIGNOFF PASS: setup +30.5 ps at SS, hold +5.7 ps at FF, port skew 44.6 ps, clock slew 47.8 ps, IR drop 0.381%, 28 checks pass; recorded in `runs/signoff.csv` | r040: the bank rebuilt in r039, after three ECO rounds (the third with commit 95a3e67's eco.tcl) |
 | Top setup slack at SS, placed | within 5% of 941 ps | -30.4 ps, TNS -0.12 ns | r026 (commit 5bb284d) |
 | Top setup slack at SS, after the clock tree | at least 0 | +9.8 ps (hold +11.6 ps at FF), placement estimate, after slew, setup and hold repair | r038 (commit 99f6efc) |
-| Top setup slack at SS, global route | at least 0 | -22.5 ps, TNS -0.74 ns; hold -6.5 ps at FF (missed; r038: -130.0 ps) | r039, resistance-aware route (commit a5f2634) |
+| Top setup slack at SS, global route | at least 0 | -132.0 ps, TNS -31.7 ns; hold -37.4 ps at FF, plain route (missed; resistance-aware in r039: -22.5 ps, but its detailed route did not converge) | r040 (commit 95a3e67) |
 | Top setup and hold slack, extracted | at least 0 | setup -262.4 ps at SS (2,178 endpoints, -122.8 ns), hold -69.6 ps at FF (292 endpoints), no ECO yet (missed; r036: -517.8 ps) | sign-off --only routing,timing on the routed r038 (commit d5728ee's flow) |
 | Top global-route overflow | 0 | 0 after the tree, on the lower bank and the M3 grid | r029b, r030, r032, r036 (with the grid's halo, ac9d7d7) |
 | Top detailed-route violations | 0 | 0; the sign-off's routing check passes | r036 (commit ac9d7d7's flow) and r038 (commit d5728ee's flow), sign-off --only routing,timing |
