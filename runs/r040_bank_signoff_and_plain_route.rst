@@ -82,10 +82,19 @@ y 0 to 63.464 um. The top below was placed and routed on the abstract written be
 the 0.23 um at its north edge that the bank now uses; that has not been checked, and only the
 top's drc and lvs on the merged GDS will show it.
 
-A clean rebuild of the bank (``build/hcs_bank_r040c``) with the rounds as ``make all`` now runs
-them (``make bank-eco-rounds``: rounds until ``scripts/timing_met.py`` reads setup and hold met in
-the final report, at most six) was started beside the top's detailed route; its outcome is below
-as far as it ran.
+``make scan-shift-bank`` on the signed-off bank's final netlist (with the ECO's clones): 8 chains
+of 474 to 475 flops, 3,799 in all, each shifted through every flop (PASS, 33 s).
+
+``make all`` now runs the bank's rounds through ``make bank-eco-rounds``: rounds until
+``scripts/timing_met.py`` reads setup at SS and hold at FF met in the final report, at most six.
+That script was run on the third round's report (met, status 0), on a copy with the setup figure
+made negative (not met, status 1), on a copy cut after its first line and on a missing file
+(status 2 both, which stops the recipe). A clean rebuild of the bank with the rounds run that way
+(``build/hcs_bank_r040c``, 8 threads) was started beside the top's detailed route: placed (setup
++35.6 ps at SS, hold -10.3 ps at FF before the tree), its tree repaired to +15.5 ps and +9.6 ps,
+then killed in its detailed route at 04:22 by the memory guard (2,395 MB free beside the top's
+route). So whether a clean rebuild reaches SIGNOFF PASS with the script as it stands is still not
+known.
 
 The top's global route
 ----------------------
@@ -131,4 +140,63 @@ third round, sign-off and clean rebuild on the other eight cores:
 Iteration                              run r040 (run r038; run r039, resistance-aware)
 =====================================  ============================================
 0 (37 min, peak 34.2 GB)               73,610 violations (72,145; 94,272)
+1 (45 min, peak 35.1 GB)               23,124 (23,236; 52,053)
+2                                      22,458 (22,224; 58,324)
+3 to 9                                 1,808, 240, 72, 35, 22, 22, 0
+whole detailed route                   2 h 39 min, peak 35.6 GB (run r038: 2 h 29 min,
+                                       36.1 GB)
 =====================================  ============================================
+
+The plain guides routed as run r038's did, to 0 violations after ten iterations.
+
+The routed top
+--------------
+
+``make top-final`` (7 threads, 13 min), on the signed-off bank's views (the database keeps the
+abstract it was placed with): the flow's own final report, extracted, reads setup -265.2 ps at SS
+(TNS -185.8 ns) and hold -44.7 ps at FF (-43.7 ps at SS); setup at FF +21.4 ps. The picture is
+``runs/images/top_route_r040.png`` (``make top-image TOP_IMAGE_STAGE=6_final``).
+
+``signoff run signoff/hcs_top.toml --only routing,timing --out build/signoff_top_r040`` with
+``build/hcs_top`` linked to this run's folder:
+
+=====================================  ============================================
+Check                                  run r040 (run r038)
+=====================================  ============================================
+routing, parasitics, corners           pass (pass)
+setup at SS                            -265.2 ps at 2,521 of 56,990 endpoints, -181.3 ns in all
+                                       (-262.4 ps at 2,178, -122.8 ns)
+setup at TT                            -28.6 ps at 15 endpoints (-25.6 ps at 3)
+output setup at SS                     -151.9 ps at 114 of 1,013, port 6's ``rsp_tag[6]``
+                                       (-109.9 ps at 95)
+hold at FF                             -44.7 ps at 590 endpoints, -5.76 ns (-69.6 ps at 292)
+hold at SS                             -30.2 ps at 95 (-42.0 ps at 34)
+slew                                   1,602 pins over at SS (worst 763.7 ps against 320), 798 at
+                                       TT, 729 at FF (988, 402, 399)
+capacitance                            1 pin over (97.9 fF against 92.16) (2)
+=====================================  ============================================
+
+The worst setup path (in the flow's final report) runs from
+``u_core_ports.g_front[2].u_front.rq_data[34]`` (clocked at 649.4 ps) through an INVx4 and four placement repeaters (BUFx6f, BUFx3, BUFx3, BUFx2, driving
+36.2, 48.3, 63.0 and 29.8 fF; the BUFx3 and BUFx2 stages take 125.1, 176.7 and 286.2 ps) to
+``u_bank7/rq_data[162]``, whose clock the view reaches at 320.5 ps. The worst hold paths are
+scan shifts inside the egress staging. The slow corner gained 343 failing endpoints on run
+r038's route, from a tree whose repair ended at -10.1 ps (run r038's: +9.8 ps).
+
+The ECO on the routed top
+-------------------------
+
+``make top-eco TOP_WORK=build/hcs_top_r040e`` (a copy of the finished route, 7 threads), its first
+run at the top, beside the sign-off above. Its log up to its repair:
+
+=====================================  ============================================
+ECO (setup at SS / hold at FF)         first round at the top
+=====================================  ============================================
+before (extracted)                     -265.2 ps (TNS -185.0 ns) / -44.7 ps
+clock edits                            53 clock drivers cloned for sinks over 65 ps at SS
+                                       (worst 245.9 ps, a response load buffer's register)
+nets split                             3,012 by their loads' slew or load count; 3,097 clones
+estimated, after the edits             -232.1 ps (TNS -71.3 ns) / -69.4 ps (TNS -30.6 ns)
+=====================================  ============================================
+
+Its repair was still running when this record was committed.

@@ -7,18 +7,37 @@ partitions (`hcs_bank`, five fakeregfile_128x64 SRAMs each) under a top level (`
 distribution, the response crossbar, the ingress writer, the egress walker and packer, and the control registers.
 The target is ASAP7 at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C.
 
-![Routed top level](runs/images/top_route_r038.png)
+![Routed top level](runs/images/top_route_r040.png)
 
-The picture shows the routed top of run r038 (475.0 x 216.0 um, supply straps and fill hidden): the two rows of
+The picture shows the routed top of run r040 (475.0 x 216.0 um, supply straps and fill hidden): the two rows of
 four banks, the south row mirrored, and the top's cells and wires in the 86.4 um spine between them and near the
-edge pins in the side margins. The bank partition is 96.12 x 63.72 um at its 0.65 target density (run r028; its
-routed picture before its ECO is `runs/images/bank_route_r028.png`).
+edge pins in the side margins. The bank partition is 96.12 x 63.72 um at its 0.65 target density (run r040; its
+routed picture after its ECO rounds is `runs/images/bank_route_r040.png`).
 
 ## Status
 
-The design is **not signed off**. The bank partition is built at 0.65 target density, 63.72 um tall, so that the top's spine is 86.4 um instead of 76.1. Its ECO rounds (`flow/common/eco.tcl`) time the nets that they make or change by a placement estimate scaled to the bank's extraction (1.5 times the platform's wire resistance, 1.3 times its capacitance), read the extraction again after each repair pass for every net whose pins stayed put, split repeater nets of 32 loads or more on the paths within the 40 ps margin, lock the cells that they leave alone, and repair against that margin. Six rounds from run r033's route (runs r034 and r037, `runs/r036_r037_top_route_and_bank_eco.rst`) give, in the flow's own final report, setup +23.1 ps at SS and hold +4.8 ps at FF (run r034's third round: -26.7 ps, SIGNOFF OPEN). The whole sign-off of that bank (`make bank-signoff`, then again with `--record`) gives **SIGNOFF PASS**: 27 checks pass, setup +31.6 ps at SS, hold +5.3 ps at FF, port skew 40.8 ps at SS against 47.05, clock slew 48.3 ps at TT, IR drop 0.381%, DRC and LVS clean, and `runs/signoff.csv` now holds its figures (cell area 3,109.2 um2, core 5,784.2 um2, die 6,124.8 um2). The top with the halo on the banks' grid (run r036) is routed for the first time: 0 violations by the detailed router's count after 22 iterations (2 h 44 min, 39.8 GB). Its timing, extracted, is far off: setup -515.7 ps at SS (TNS -601.5 ns), hold -62.1 ps at FF, 2,249 pins over the slew limit; no repair has run since the tree's hold repair, and the tree puts the top registers' 660 ps of insertion delay in separate branches (clocked at 556 to 769 ps at SS), so on-chip variation takes most of it on both sides of a path. The top is being rebuilt (run r038, `runs/r038_top_tree.rst`) from synthesis on the signed-off bank's views, with a new clock tree: the banks are taken off the tree builder and hung on an H-tree of their own, timed so that their registers are clocked with the top's, the clock gates are clustered within 30 um, and gates whose registers come early get buffers ahead of them. The top's registers are now clocked at 461 to 593 ps at SS (run r036: 556 to 769 ps), and setup after the tree read -141.1 ps (-212.5 ps in run r036); the tree stage now repairs slew, setup and hold, and reached +9.8 ps at SS and +11.6 ps at FF on the placement estimate. The global route's wires read -124.3 ps; a repair stage at global route (`flow/hcs_top/grt_repair.tcl`) and the banks' branch timed again on the global route left it at -130.0 ps (TNS -7.26 ns, from -41.1) and hold at -56.1 ps at FF, with no overflow. Detailed routing took it to 0 violations (2 h 29 min, 36.1 GB), and a sign-off run limited to routing and timing (`--only routing,timing`) on it passes routing, parasitics, corners, sdc, constrained and exceptions, and puts setup at -262.4 ps at SS (2,178 of 56,987 endpoints, -122.8 ns in all; run r036: -517.8 ps at 4,868 endpoints), hold at -69.6 ps at FF (292 endpoints) and 988 pins over the slew limit at SS (run r036: 2,241), while the clocks got worse at a few places: clock slew up to 341.7 ps at TT at 280 clock pins (run r036: 197.1 ps at 490) and port-register skew of 122.2 ps at SS (run r036: 86.6 ps), each in `signoff/pending`. The worst paths are the request nets that run the length of the spine, through placement repeaters that each drive 35 to 69 fF of routed wire; no ECO has yet run on this route, and its GDS, drc, lvs, ir and the rest of the whole sign-off have not been run on it.
+The design is **not signed off**: the bank partition is, the top is not.
 
-Run r039 (`runs/r039_rebuild.rst`) rebuilt both levels from a clean checkout, the build folder of every earlier run having been lost with the machine. The bank's flow repeats exactly: routed, it reads run r033's figures to the tenth of a picosecond (setup -139.2 ps at SS, hold -5.8 ps at FF); its first ECO round, as the script now stands, left -71.5 ps (TNS -14.15 ns) and hold -5.0 ps, and the later rounds are in that record as far as they ran. The top, built on the routed bank's views before its ECO rounds, was placed at -34.6 ps and repaired after its tree to -10.1 ps at SS and +10.6 ps at FF on the placement estimate. Its global route is now resistance-aware (`-resistance_aware -critical_nets_percentage 10`): from the same tree it reads setup -22.5 ps at SS (TNS -0.74 ns) and hold -6.5 ps at FF with its own parasitics, against -132.0 ps (TNS -31.7 ns) and -37.4 ps as the stage stood, with no overflow either way; the repair at global route is off by default now (`TOP_GRT_REPAIR`). The detailed route from that global route converged more slowly than run r038's (94,272 violations after its first iteration, 52,053 after its second and 58,324 after its third, against 72,145, 23,236 and 22,224) and was stopped in its fourth iteration, so run r039 has no routed top; the figures of the routed top above and below are still run r038's.
+The bank partition (0.65 target density, 96.12 x 63.72 um) was rebuilt from a clean checkout in run r039 (its route
+equal to run r033's) and, after three timing ECO rounds on its routed database, gives **SIGNOFF PASS** in run r040
+(`runs/r040_bank_signoff_and_plain_route.rst`): setup +30.5 ps at SS, hold +5.7 ps at FF, port-register skew
+44.6 ps against 47.05, clock slew 47.8 ps against 60, IR drop 0.381%, DRC and LVS clean, its figures recorded in
+`runs/signoff.csv`. Its third round was the first with the ECO's split of every repeater net whose loads see over
+200 ps of slew (from -80.7 ps to +7.9 ps in the flow's own final report). Whether a clean rebuild, which now runs
+rounds until the final report meets timing (`make bank-eco-rounds`), gets there with the script as it stands has
+not been shown: the rebuild that would show it was killed in its detailed route beside the top's.
+
+The top was routed in run r040 from its plain global route to 0 violations (10 iterations, 2 h 39 min, 35.6 GB), as
+run r038's was; the resistance-aware global route of run r039, far better in timing at global route (-22.5 ps
+against -132.0 ps), did not converge in detailed routing and is off again, since it takes the pins of nets far
+beyond the critical ones up via stacks at any critical-net share (run r040). On the routed top, with the signed-off
+bank's views, a sign-off run limited to routing and timing (`--only routing,timing`) passes routing, parasitics and
+corners, and reads setup -265.2 ps at SS at 2,521 of 56,990 endpoints (-181.3 ns in all), output setup -151.9 ps,
+hold -44.7 ps at FF at 590 endpoints, and 1,602 pins over the slew limit at SS (worst 763.7 ps against 320); the
+worst paths are again the request nets along the spine, from a port front's register through placement repeaters
+into 30 to 63 fF of routed wire each. The ECO on the routed top (`make top-eco`, the bank's script) was started
+on a copy of that route in run r040 and had not finished when these figures were committed; the top's GDS, drc,
+lvs, ir and the rest of the whole sign-off have not been run on any route since run r026d.
 
 The top's last whole `signoff` run is that of run r026d at commit 8c5c044: routed, but dirty (one iteration of
 detailed routing left 169,619 violations, nearly all in the spine), SIGNOFF FAIL. It passed lock, design, bench,
@@ -53,11 +72,11 @@ each run's commit).
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS | rebuilt bank (r020), at 9b4146d and 18a5c3d |
 | Bank sign-off at 0.65 density | SIGNOFF PASS | SIGNOFF PASS: setup +30.5 ps at SS, hold +5.7 ps at FF, port skew 44.6 ps, clock slew 47.8 ps, IR drop 0.381%, 28 checks pass; recorded in `runs/signoff.csv` | r040: the bank rebuilt in r039, after three ECO rounds (the third with commit 95a3e67's eco.tcl) |
 | Top setup slack at SS, placed | within 5% of 941 ps | -30.4 ps, TNS -0.12 ns | r026 (commit 5bb284d) |
-| Top setup slack at SS, after the clock tree | at least 0 | +9.8 ps (hold +11.6 ps at FF), placement estimate, after slew, setup and hold repair | r038 (commit 99f6efc) |
+| Top setup slack at SS, after the clock tree | at least 0 | -10.1 ps, TNS -0.13 ns (hold +10.6 ps at FF), placement estimate, after slew, setup and hold repair (missed; r038: +9.8 ps) | r039 (commit 38069a1), the tree under the routed r040 |
 | Top setup slack at SS, global route | at least 0 | -132.0 ps, TNS -31.7 ns; hold -37.4 ps at FF, plain route (missed; resistance-aware in r039: -22.5 ps, but its detailed route did not converge) | r040 (commit 95a3e67) |
-| Top setup and hold slack, extracted | at least 0 | setup -262.4 ps at SS (2,178 endpoints, -122.8 ns), hold -69.6 ps at FF (292 endpoints), no ECO yet (missed; r036: -517.8 ps) | sign-off --only routing,timing on the routed r038 (commit d5728ee's flow) |
+| Top setup and hold slack, extracted | at least 0 | setup -265.2 ps at SS (2,521 endpoints, -181.3 ns), hold -44.7 ps at FF (590 endpoints), 1,602 pins over the slew limit at SS, before any ECO (missed; r038: -262.4 ps) | sign-off --only routing,timing on the routed r040 (commit 95a3e67's flow) |
 | Top global-route overflow | 0 | 0 after the tree, on the lower bank and the M3 grid | r029b, r030, r032, r036 (with the grid's halo, ac9d7d7) |
-| Top detailed-route violations | 0 | 0; the sign-off's routing check passes | r036 (commit ac9d7d7's flow) and r038 (commit d5728ee's flow), sign-off --only routing,timing |
+| Top detailed-route violations | 0 | 0; the sign-off's routing check passes | r036, r038 and r040 (plain global route, commit 95a3e67's flow), sign-off --only routing,timing |
 | Top DRC and LVS | clean | 27 of 30 DRC items fail; 2,847 shorts (missed) | sign-off of r026d at 8c5c044 |
 | Top IR drop, bump-fed | at most 2.5% | 5.81% VDD, 6.37% VSS (missed) | sign-off of r026d at 8c5c044 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL | r026d at 8c5c044 |
@@ -90,9 +109,11 @@ Closed:
   65b19f1). Placed WNS went from -194.3 ps (run r024) to -30.4 ps, the busiest cut from 3,423 to 3,081 nets, and
   global route after the tree from 11,767 (run r022d) to 936 over the overflowing gcells after ten passes (run
   r026), converging.
-- The bank partition at 0.65 target density: routed, six timing ECO rounds on the routed database, GDS and its
-  views, signed off with SIGNOFF PASS (run r037; the 0.57 bank passed at commit 9b4146d, and rebuilt from a clean checkout with `make` in run r020 to
-  the figures of run r007).
+- The bank partition at 0.65 target density, rebuilt from a clean checkout (run r039, its route equal to run r033's):
+  routed, three timing ECO rounds on the routed database (the third with the split of repeater nets whose loads see
+  over 200 ps of slew), GDS and its views, signed off with SIGNOFF PASS and recorded in `runs/signoff.csv` (run r040,
+  `runs/r040_bank_signoff_and_plain_route.rst`; earlier passes: run r037 after six rounds, the 0.57 bank at commit
+  9b4146d).
 - The project's own checks: four-state simulation, scan shift simulation, flat timing across the levels, clock
   arrivals across the levels, utilization, aspect ratio and channels, SLVT share (`make signoff` runs them after the
   command; each is shown to fail on a bad input by its `-bad` target).
@@ -107,29 +128,24 @@ Closed:
   checks, top synthesis, and early sign-off of both levels.
 
 Open, each in `signoff/pending` with its figure:
-- A rebuild of the bank from a clean checkout runs all six ECO rounds with the script as it now stands (the signed-off
-  bank came from rounds run as the script grew, run r037). Run r039 rebuilt the bank and repeated its route exactly;
-  its first round left -71.5 ps at SS (TNS -14.15 ns), worse than run r034's first round (-49.7 ps, TNS -1.39 ns),
-  and the rounds after it are recorded in `runs/r039_rebuild.rst` as far as they ran. The rebuilt bank has not been
-  signed off.
-- The top's routing: run r036 (`runs/r036_r037_top_route_and_bank_eco.rst`) routes the top to 0 violations by the
-  detailed router's count, in 22 iterations, after the banks' grid got a 0.9 um halo that keeps the spine's M3
-  straps and their stacks off the banks' pin edges (run r035 had stalled at 476 to 737 violations there). The
-  sign-off's routing check passes on that route (`--only routing,timing`); its drc and lvs have not yet been run on
-  it, nor has the top's GDS been written from it (the last whole top sign-off, of run r026d, failed both). Run r038
-  routes the top again, on the signed-off bank's own views, to 0 violations, and passes the same routing check; its
-  GDS, drc and lvs have not been run either. Run r039's detailed route from the resistance-aware global route did not converge like run
-  r038's and was stopped in its fourth iteration (58,324 violations after the third, 52,053 after the second, on every
-  layer from M2 to M7); why has not yet been read on
-  the layout.
-- The top's timing and clocks: run r038 (`runs/r038_top_tree.rst`) rebuilt the tree (banks on a branch of their
-  own; registers at 461 to 593 ps at SS instead of 556 to 769), repaired after it and at global route, and routed to
-  0 violations. The sign-off (`--only routing,timing`) reads setup -262.4 ps at SS (2,178 endpoints; run r036:
-  -517.8 ps at 4,868), output setup -109.9 ps, hold -69.6 ps at FF, 988 pins over the slew limit at SS, clock slew
-  341.7 ps at TT at port 7's front and port-register skew 122.2 ps. The worst paths are the request nets that run
-  the length of the spine, through placement repeaters into 35 to 69 fF of routed wire each. The ECO script serves
-  the top too (`make top-eco`) but has not yet run there; the top's GDS has not been written from this route.
-- Flat timing across both levels on run r026d's route (own script; not yet run on run r038's): setup -676.0 ps at SS and hold -116.4 ps at FF, and
+- A rebuild of the bank from a clean checkout with the ECO script as it now stands: `make all` runs rounds until the
+  final report meets setup and hold (`make bank-eco-rounds`, at most six), but the signed-off bank's first two
+  rounds ran with the script before the slew split (run r040), so that a clean rebuild reaches SIGNOFF PASS has not
+  been shown.
+- The top's routing: runs r036, r038 and r040 route the top to 0 violations by the detailed router's count, and the
+  sign-off's routing check passes on each (`--only routing,timing`); the top's GDS, drc and lvs have not been run on
+  any of them (the last whole top sign-off, of run r026d, failed both). The resistance-aware global route (run r039)
+  did not converge in detailed routing and is off (run r040). The bank's abstract grew by up to 0.23 um at its west
+  and north edges with its ECO rounds, after the top of run r040 was placed and routed on the abstract written before
+  them; only the top's drc and lvs on the merged GDS will show whether a top wire runs there.
+- The top's timing and clocks: the routed top of run r040 (tree of run r039, banks on a branch of their own) reads
+  setup -265.2 ps at SS at 2,521 endpoints, output setup -151.9 ps, hold -44.7 ps at FF and 1,602 pins over the
+  slew limit at SS (`--only routing,timing`), close to run r038's routed top (-262.4 ps); the worst paths are the
+  request nets along the spine through placement repeaters. The ECO on the routed top (`make top-eco`) was started
+  in run r040 on a copy of the route (`build/hcs_top_r040e`): on the extraction it read -265.2 ps, cloned 53 clock
+  drivers, split 3,012 repeater nets whose loads see over 200 ps of slew (3,097 clones), and estimated -232.1 ps
+  before its repair; its result was not in when these figures were committed.
+- Flat timing across both levels on run r026d's route (own script; not yet run on a later route): setup -676.0 ps at SS and hold -116.4 ps at FF, and
   every bank boundary over its budget. The top's registers are clocked at 151.6 to 970.7 ps (mean 808.9) against
   the banks' 651.9 to 776.2 ps at SS.
 - IR drop with the bump feed points: 5.81% on VDD and 6.37% on VSS against 2.5%, worst inside banks 2 and 4 (the
@@ -147,7 +163,7 @@ Open, each in `signoff/pending` with its figure:
   15,000 cells.
 - Ingress does not accept interleaved headers. The interface requires each header in one piece; the protocol model's
   interleaved case (`tests/cases/murphi_pool_exhaustion_interleaved.case`) stalls the RTL and is not in the cases run.
-- The top's clock tree (run r038): the banks' branch is a hand-built H-tree whose long trunk wires, on the global
+- The top's clock tree (runs r038 and r039): the banks' branch is a hand-built H-tree whose long trunk wires, on the global
   route, make its pair buffers the slowest part of it (121 ps in a BUFx16f); the tree builder refused to build it
   (CTS-0065). The branch was timed on the placement estimate and again on the global route; it has not yet been read
   on a routed top. The clock gates' subtrees still spread the gated registers by about 90 ps at SS.
