@@ -174,7 +174,15 @@ hold at SS                             -30.2 ps at 95 (-42.0 ps at 34)
 slew                                   1,602 pins over at SS (worst 763.7 ps against 320), 798 at
                                        TT, 729 at FF (988, 402, 399)
 capacitance                            1 pin over (97.9 fF against 92.16) (2)
+clock slew at TT                       231.7 ps against 60 at 128 of 24,168 clock pins, worst at
+                                       a response load buffer's register (341.7 ps at 280)
+port-register skew                     71.5 ps at SS against 47.05, 126 of 3,890 over; 56.6 ps
+                                       at TT, 47.9 ps at FF (122.2 ps, 901 over)
+sdc, constrained, exceptions           pass (pass)
 =====================================  ============================================
+
+The command's verdict: SIGNOFF PARTIAL (6 checks pass; slack, clocks and electrical open; the
+rest not run), in 51 min 28 s.
 
 The worst setup path (in the flow's final report) runs from
 ``u_core_ports.g_front[2].u_front.rq_data[34]`` (clocked at 649.4 ps) through an INVx4 and four placement repeaters (BUFx6f, BUFx3, BUFx3, BUFx2, driving

@@ -31,10 +31,11 @@ The top was routed in run r040 from its plain global route to 0 violations (10 i
 run r038's was; the resistance-aware global route of run r039, far better in timing at global route (-22.5 ps
 against -132.0 ps), did not converge in detailed routing and is off again, since it takes the pins of nets far
 beyond the critical ones up via stacks at any critical-net share (run r040). On the routed top, with the signed-off
-bank's views, a sign-off run limited to routing and timing (`--only routing,timing`) passes routing, parasitics and
-corners, and reads setup -265.2 ps at SS at 2,521 of 56,990 endpoints (-181.3 ns in all), output setup -151.9 ps,
-hold -44.7 ps at FF at 590 endpoints, and 1,602 pins over the slew limit at SS (worst 763.7 ps against 320); the
-worst paths are again the request nets along the spine, from a port front's register through placement repeaters
+bank's views, a sign-off run limited to routing and timing (`--only routing,timing`) passes routing, parasitics,
+corners, sdc, constrained and exceptions, and reads setup -265.2 ps at SS at 2,521 of 56,990 endpoints (-181.3 ns in all), output setup -151.9 ps,
+hold -44.7 ps at FF at 590 endpoints, 1,602 pins over the slew limit at SS (worst 763.7 ps against 320), clock slew up to 231.7 ps at TT at 128 clock
+pins against 60 and port-register skew of 71.5 ps at SS against 47.05 (126 of 3,890 over; run r038: 341.7 ps and
+122.2 ps); the worst paths are again the request nets along the spine, from a port front's register through placement repeaters
 into 30 to 63 fF of routed wire each. The ECO on the routed top (`make top-eco`, the bank's script) was started
 on a copy of that route in run r040 and had not finished when these figures were committed; the top's GDS, drc,
 lvs, ir and the rest of the whole sign-off have not been run on any route since run r026d.
