@@ -15,7 +15,8 @@ Clocks and domains
 
 The store has two clock domains. The core domain runs on ``clk`` (941 ps) and contains every port except APB. The
 APB domain runs on ``pclk`` (10 ns), which is asynchronous to ``clk``, and contains only the APB port. The registers
-themselves live in the core domain. In scan shift both clocks run at 10 ns.
+themselves live in the core domain. In scan shift both clocks run at 10 ns. The core domain does not need ``pclk``.
+With ``pclk`` stopped, every port except APB works.
 
 Every output of the store is driven from a register, and every input is registered before use. Every signal in this
 document is active high unless its name ends in ``_n`` or it is ``apb_presetn``.
@@ -103,7 +104,7 @@ accepted and whether a transmit is accepted.
    * - Transmit accepted (normal or discard)
      - ready
      - sending
-   * - Walker reaches the end of that chain
+   * - Walker reaches the end of that chain, no later than the cycle in which the header's last beat is on egress
      - sending
      - idle
    * - Core reset
@@ -452,6 +453,8 @@ Allocate
 An allocate takes one segment from the pool. The store hands out which segment it likes, and a testbench must not
 predict the choice. At most one core allocate is served per cycle over all ports, round-robin. When no segment is
 free the response has bit 63 set and bits 9:0 zero, and nothing else happens. An allocate has no fixed latency.
+Core allocates never take the segments on offer to or held by the ingress writer (up to 3), so an allocate can find
+the pool empty while FREE_COUNT reads up to 3.
 
 Transmit
 ~~~~~~~~
@@ -511,6 +514,9 @@ A chain ends at the first of these:
 * a segment with its end bit set,
 * a segment that turns out to be free already (a double free, see below),
 * the segment that reaches CHAIN_LIMIT (64 after reset, and 0 means 1,024).
+
+A chain whose end bit is on its CHAIN_LIMIT-th segment ends there whole, without ``eg_err``. A walk keeps the
+CHAIN_LIMIT value that was set when it started.
 
 The segment at which the chain ends is still sent. A walk that reads a head does not free it and still follows its
 next pointer. When a normal or discard chain ends, its thread returns to idle. A free-form chain leaves every thread
@@ -645,6 +651,8 @@ the same cycle as the clearing write leaves the bit set.
    * - 8
      - Egress segment with a count of 0 or above 32
 
+Bits 5 to 8 are set by any walk that meets their cause, whether it sends, discards or frees its chain.
+
 FREE_COUNT counts the set bits of the banks' free bitmaps, the indices queued at the allocator, the segments on
 offer to the ingress writer and to core allocates, and the segments that the writer holds for a header's next beat.
 A store whose allocatable segments are all free therefore reads 896. While segments move between a bank and the allocator, one can be missing from the count for a cycle, so read
@@ -656,7 +664,7 @@ APB transfers
 An APB transfer is not zero-wait. ``apb_pready`` rises once the core side has answered through a four-phase
 handshake, which takes a few ``pclk`` cycles. Address and data must stay stable until ``apb_pready``. An address
 that is not in the map completes with ``apb_pslverr`` set, and a read of it returns zero. A write to a read-only
-register is ignored without an error. ``apb_paddr`` bits 1:0 are ignored.
+register is ignored without an error. An address with bit 1 or bit 0 set is not in the map.
 
 Where requests meet
 -------------------
@@ -840,7 +848,10 @@ Latencies
      - 5
      - Issue of a segment read to the issue of the read of its next segment
 
-Every port-bank pair has the same load latency. A lone chain of full segments leaves at one beat every 5 cycles at
+Every port-bank pair has the same load latency. The fixed latencies hold while each bank receives, over all ports,
+at most one core read and one core write per cycle, of different rows and with no egress read or ingress write in the
+same slot, at most five core reads and five core writes in any six cycles, and at most QUEUE_DEPTH requests from one
+port in any four cycles. Beyond these limits a request waits. A lone chain of full segments leaves at one beat every 5 cycles at
 worst. Allocate, transmit, reserved-op and refused-link responses come from the top and have no fixed latency.
 
 Bank partition ports
