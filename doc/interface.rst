@@ -18,7 +18,8 @@ APB domain runs on ``pclk`` (10 ns), which is asynchronous to ``clk``, and conta
 themselves live in the core domain. In scan shift both clocks run at 10 ns. The core domain does not need ``pclk``.
 With ``pclk`` stopped, every port except APB works.
 
-Every output of the store is driven from a register, and every input is registered before use. Every signal in this
+Every output of the store is driven from a register, and every input is registered before use. The one exception
+is ``apb_pready``, which the APB reset's synchronizer also forces low (see APB domain reset). Every signal in this
 document is active high unless its name ends in ``_n`` or it is ``apb_presetn``.
 
 Segments, lanes and the meta word
@@ -825,8 +826,10 @@ While the APB domain is in reset, ``apb_pready`` is low and no transfer complete
 the core domain: registers, counters, traffic and the segment memories carry on. A register write in flight at an
 APB reset either takes effect whole or not at all. After an APB reset the bridge waits for the core side to finish
 any handshake that was in flight before it starts the next transfer, so the first transfer after the reset returns
-its own data. The APB domain's sequence follows the core's, counted in ``pclk`` edges: ``apb_pready`` is low from
-edge a+3, and a transfer can complete again from edge b+10.
+its own data. The APB domain's sequence follows the core's, counted in ``pclk`` edges. ``apb_pready`` is low from
+edge a+1, when the synchronized pin falls, so a transfer that the reset cut never completes in the access phase of
+the next one. The bridge takes a transfer again from edge b+10, so the first completion after the reset is at edge
+b+11 at the earliest.
 
 Latencies
 ---------

@@ -5,6 +5,7 @@ module hcs_apb_bridge
   // APB side, pclk domain
   input  logic                          pclk,
   input  logic                          apb_rst,
+  input  logic                          apb_rst_next,
   input  logic                          apb_psel,
   input  logic                          apb_penable,
   input  logic                          apb_pwrite,
@@ -26,6 +27,8 @@ module hcs_apb_bridge
 );
 
   // pclk domain
+  logic bridge_rst;
+  logic ready;
   logic access;
   logic start;
   logic refuse;
@@ -65,9 +68,15 @@ module hcs_apb_bridge
     .q  (request_seen)
   );
 
+  // Reset the bridge from the edge after the synchronized pin falls, and hide a completion that
+  // was registered at that edge. Otherwise a handshake cut by a one-edge reset completes inside
+  // the access phase of the master's first transfer after the reset, with the old answer.
+  assign bridge_rst = apb_rst || apb_rst_next;
+  assign apb_pready = ready && !apb_rst_next;
+
   // Start an access only once the previous acknowledge has fallen
-  assign access = apb_psel && apb_penable && !apb_pready;
-  assign start = access && !apb_rst && !request && !acknowledge_seen && !core_down;
+  assign access = apb_psel && apb_penable && !ready;
+  assign start = access && !bridge_rst && !request && !acknowledge_seen && !core_down;
   assign refuse = access && !request && core_down;
   assign finish = request && acknowledge_seen;
 
@@ -83,9 +92,9 @@ module hcs_apb_bridge
 
   // Raise the request, then complete on its acknowledge
   always_ff @(posedge pclk) begin
-    if (apb_rst) begin
+    if (bridge_rst) begin
       request <= 1'b0;
-      apb_pready <= 1'b0;
+      ready <= 1'b0;
       apb_pslverr <= 1'b0;
     end else begin
       if (start) begin
@@ -93,7 +102,7 @@ module hcs_apb_bridge
       end else if (finish) begin
         request <= 1'b0;
       end
-      apb_pready <= refuse || finish;
+      ready <= refuse || finish;
       apb_pslverr <= refuse || (finish && answer_error);
     end
   end

@@ -161,6 +161,7 @@ module hcs_top
   logic core_rst;
   logic core_rst_next;
   logic apb_rst;
+  logic apb_rst_next;
   logic bank_srst;
   logic ports_open;
   logic ports_enable;
@@ -176,7 +177,7 @@ module hcs_top
     .clk     (pclk),
     .rst_n   (apb_presetn),
     .rst     (apb_rst),
-    .rst_next()
+    .rst_next(apb_rst_next)
   );
 
   // Bank reset follows the top's by one cycle, and the ports open one cycle after both.
@@ -564,6 +565,7 @@ module hcs_top
   hcs_apb_bridge u_apb_bridge (
     .pclk                      (pclk),
     .apb_rst                   (apb_rst),
+    .apb_rst_next              (apb_rst_next),
     .apb_psel                  (apb_psel),
     .apb_penable               (apb_penable),
     .apb_pwrite                (apb_pwrite),

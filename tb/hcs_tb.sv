@@ -36,6 +36,11 @@ module hcs_tb;
   localparam int TRANSMIT_DELAY = 8;
   localparam int ORDER_SLACK = 4;
   localparam int EGRESS_RACE_DELAY = 7;
+
+  // A register read completes 5 pclk edges after its setup edge and its handshake returns to zero about 2 edges
+  // later, so resets up to 10 edges after the setup edge cover the whole handshake and an idle bridge behind it.
+  localparam int APB_CUT_OFFSETS = 10;
+  localparam int APB_REOPEN_EDGE = 10;
   localparam longint CYCLE_LIMIT = 60000;
 
   // Workload measurement
@@ -2185,6 +2190,167 @@ module hcs_tb;
     apb_presetn = 1;
   endtask
 
+  // Cut a transfer with an APB reset pin low at one edge only, offset edges after its setup edge, and start the
+  // next transfer at once. The master shares the pin, so it drops the bus when the pin falls and drives the next
+  // setup phase when it rises, for edge b. Edges of the cut transfer count from its setup edge, those of the next
+  // from b, and -1 stands for no completion.
+  task automatic apb_cut(int offset, bit cut_write, int cut_address, logic [31:0] cut_wdata, bit next_write,
+                         int next_address, logic [31:0] next_wdata, output int cut_edge,
+                         output logic [31:0] cut_rdata, output bit cut_slverr, output int next_edge,
+                         output logic [31:0] next_rdata, output bit next_slverr);
+    int since_release = 0;
+    cut_edge = -1;
+    cut_rdata = '0;
+    cut_slverr = 0;
+    next_edge = -1;
+    next_rdata = '0;
+    next_slverr = 0;
+
+    // Set up the transfer to be cut
+    @(posedge pclk);
+    apb_psel <= 1;
+    apb_penable <= 0;
+    apb_pwrite <= cut_write;
+    apb_paddr <= cut_address[11:0];
+    apb_pwdata <= cut_wdata;
+    @(posedge pclk);
+    apb_penable <= 1;
+
+    // Run its access phase up to the edge before the reset
+    for (int edge_index = 1; edge_index < offset; edge_index++) begin
+      @(negedge pclk);
+      if (cut_edge < 0 && apb_penable === 1'b1 && apb_pready === 1'b1) begin
+        cut_edge = edge_index;
+        cut_rdata = apb_prdata;
+        cut_slverr = apb_pslverr;
+      end
+      @(posedge pclk);
+      if (cut_edge == edge_index) begin
+        apb_psel <= 0;
+        apb_penable <= 0;
+      end
+    end
+
+    // Pulse the pin for edge a alone
+    @(negedge pclk);
+    apb_presetn = 0;
+    apb_psel <= 0;
+    apb_penable <= 0;
+    @(negedge pclk);
+    apb_presetn = 1;
+
+    // Set up the next transfer for edge b
+    apb_psel <= 1;
+    apb_pwrite <= next_write;
+    apb_paddr <= next_address[11:0];
+    apb_pwdata <= next_wdata;
+    @(posedge pclk);
+    apb_penable <= 1;
+
+    // Wait for its completion
+    while (next_edge < 0 && since_release < 400) begin
+      @(negedge pclk);
+      since_release++;
+      if (apb_pready === 1'b1) begin
+        next_edge = since_release;
+        next_rdata = apb_prdata;
+        next_slverr = apb_pslverr;
+      end
+    end
+    @(posedge pclk);
+    apb_psel <= 0;
+    apb_penable <= 0;
+
+    // Idle past the bridge's reset whatever the outcome, so that an early completion cannot spill into the next case
+    while (since_release < 2 * APB_REOPEN_EDGE) begin
+      @(posedge pclk);
+      since_release++;
+    end
+  endtask
+
+  // Check that the first transfer after a cut one waits out the bridge's reset and returns its own answer
+  function automatic void check_after_cut(string what, int next_edge, logic [31:0] rdata, bit slverr,
+                                          logic [31:0] expected, logic [31:0] mask, bit expect_error);
+    if (next_edge < 0) begin
+      error($sformatf("%s: no pready by edge b+400", what));
+    end else if (next_edge < APB_REOPEN_EDGE || slverr != expect_error || ((rdata ^ expected) & mask) != 0) begin
+      error($sformatf("%s: pready 1 at edge b+%0d with prdata %h pslverr %0d, expected %spslverr %0d from b+%0d",
+                      what, next_edge, rdata, slverr, mask != 0 ? $sformatf("prdata %h (mask %h) ", expected, mask) : "",
+                      expect_error, APB_REOPEN_EDGE));
+    end
+  endfunction
+
+  // One-edge APB resets at every offset from a setup edge, each followed by a transfer from the first edge after it
+  task automatic apb_cut_sweep();
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    logic [31:0] cut_rdata;
+    logic [31:0] next_rdata;
+    logic [31:0] limit;
+    logic [31:0] credits;
+    bit expect_error;
+    bit slverr;
+    bit completed;
+    bit cut_slverr;
+    bit next_slverr;
+    int cut_edge [3];
+    int next_edge [3];
+    string what;
+
+    for (int offset = 1; offset <= APB_CUT_OFFSETS; offset++) begin
+
+      // Read CHAIN_LIMIT after a cut read of ID
+      what = $sformatf("read of CHAIN_LIMIT after a read of ID cut %0d edges after its setup edge", offset);
+      model.register_read(REG_CHAIN_LIMIT, expected, mask, expect_error);
+      apb_cut(offset, 0, REG_ID, '0, 0, REG_CHAIN_LIMIT, '0, cut_edge[0], cut_rdata, cut_slverr,
+              next_edge[0], next_rdata, next_slverr);
+      if (cut_edge[0] >= 0 && (cut_slverr || cut_rdata != ID_VALUE)) begin
+        error($sformatf("%s: the read of ID completed at edge %0d with prdata %h pslverr %0d", what,
+                        cut_edge[0], cut_rdata, cut_slverr));
+      end
+      check_after_cut(what, next_edge[0], next_rdata, next_slverr, expected, mask, expect_error);
+
+      // Write CHAIN_LIMIT after a cut read of ID, then read it back
+      limit = 32'h100 + offset;
+      what = $sformatf("write of CHAIN_LIMIT after a read of ID cut %0d edges after its setup edge", offset);
+      apb_cut(offset, 0, REG_ID, '0, 1, REG_CHAIN_LIMIT, limit, cut_edge[1], cut_rdata, cut_slverr,
+              next_edge[1], next_rdata, next_slverr);
+      if (cut_edge[1] >= 0 && (cut_slverr || cut_rdata != ID_VALUE)) begin
+        error($sformatf("%s: the read of ID completed at edge %0d with prdata %h pslverr %0d", what,
+                        cut_edge[1], cut_rdata, cut_slverr));
+      end
+      check_after_cut(what, next_edge[1], next_rdata, next_slverr, '0, '0, 0);
+      apb_access(0, REG_CHAIN_LIMIT, '0, value, slverr, completed);
+      if (slverr || value != limit) begin
+        error($sformatf("%s: CHAIN_LIMIT reads %h (pslverr %0d), expected %h", what, value, slverr, limit));
+      end
+      model.chain_limit = value[9:0];
+
+      // Read CHAIN_LIMIT after a cut write of EGRESS_CREDITS, which takes effect whole or not at all
+      credits = 16 - offset;
+      what = $sformatf("read of CHAIN_LIMIT after a write of EGRESS_CREDITS cut %0d edges after its setup edge", offset);
+      model.register_read(REG_CHAIN_LIMIT, expected, mask, expect_error);
+      apb_cut(offset, 1, REG_EGRESS_CREDITS, credits, 0, REG_CHAIN_LIMIT, '0, cut_edge[2], cut_rdata, cut_slverr,
+              next_edge[2], next_rdata, next_slverr);
+      check_after_cut(what, next_edge[2], next_rdata, next_slverr, expected, mask, expect_error);
+      if (cut_edge[2] >= 0 && cut_slverr) error($sformatf("%s: the write completed at edge %0d with pslverr", what, cut_edge[2]));
+      apb_access(0, REG_EGRESS_CREDITS, '0, value, slverr, completed);
+      if (slverr || (value != credits && (cut_edge[2] >= 0 || value != model.egress_credits))) begin
+        error($sformatf("%s: EGRESS_CREDITS reads %h (pslverr %0d), expected %h%s", what, value, slverr, credits,
+                        cut_edge[2] >= 0 ? "" : $sformatf(" or %h", model.egress_credits)));
+      end
+      model.egress_credits = value[6:0];
+      deparser_capacity = value[6:0];
+      reg_write(REG_EGRESS_CREDITS, 16);
+
+      // Report the completion edges
+      $display("[%0d] %s: reset %0d edges after setup, cut transfers done at %0d, %0d and %0d, next at b+%0d, b+%0d and b+%0d",
+               cycle, test_name, offset, cut_edge[0], cut_edge[1], cut_edge[2], next_edge[0], next_edge[1], next_edge[2]);
+    end
+    reg_write(REG_CHAIN_LIMIT, 64);
+  endtask
+
   // Core pool of the reset run: heads of threads 64 to 127, which ingress never uses
   function automatic void head_pool();
     for (int p = 0; p < 8; p++) begin
@@ -2288,6 +2454,11 @@ module hcs_tb;
     traffic_ingress = 0;
     drain();
     traffic = TRAFFIC_NONE;
+    check_registers();
+
+    // Egress is idle from here, so EGRESS_CREDITS can be written
+    phase("one-edge APB resets that cut a transfer, each followed at once by the next");
+    apb_cut_sweep();
     check_registers();
   endtask
 
