@@ -167,7 +167,7 @@ all:
 	$(MAKE) --no-print-directory top-place top-cts top-grt top-route top-final top-gds
 	$(MAKE) --no-print-directory handoff
 
-# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels
+# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, and SDC per mode of both levels
 HANDOFF := $(CURDIR)/build/handoff
 
 handoff:
@@ -177,9 +177,15 @@ handoff:
 	done
 	mkdir -p $(HANDOFF)/hcs_bank
 	cp $(BANK_VIEWS)/hcs_bank.lef $(BANK_VIEWS)/hcs_bank_*.lib $(HANDOFF)/hcs_bank/
-	for ext in gds v spef sdc; do \
+	for ext in gds v spef; do \
 	  cp $(BANK_RESULTS)/6_final.$$ext $(HANDOFF)/hcs_bank/hcs_bank.$$ext || exit 1; \
 	  cp $(TOP_RESULTS)/6_final.$$ext $(HANDOFF)/hcs_top/hcs_top.$$ext || exit 1; \
+	done
+	for mode in func shift; do \
+	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
+	    SIGNOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/hcs_bank/hcs_bank_$$mode.sdc || exit 1; \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
+	    SIGNOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/hcs_top/hcs_top_$$mode.sdc || exit 1; \
 	done
 	ls -l $(HANDOFF)/hcs_bank $(HANDOFF)/hcs_top
 

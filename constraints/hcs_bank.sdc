@@ -49,11 +49,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Drive and load every port
-# The timing views are written with the clock port undriven, because write_timing_model
-# would count the driver's delay into every arc and hide hold at the top.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# The timing views are written with no input driven, because write_timing_model counts the
+# driver's delay into every arc. The top's own cells drive these pins.
 if {![info exists ::timing_view] || !$::timing_view} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]
 

@@ -108,31 +108,34 @@ every bank output comes from one:
      - 565 ps (60% of 941 ps), 0 ps minimum
 
 The derivation is in Packet header context store: plan, section Bank port budgets. Flat timing across both levels checks these
-shares in all eight placements. That run is not made yet.
+shares in all eight placements, at SS and FF, for setup and hold.
 
 Hand-off views
 --------------
 
+``make handoff`` (the last step of ``make``) gathers the views of both levels in ``build/handoff/hcs_bank`` and
+``build/handoff/hcs_top``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 26 34 40
+   :widths: 26 74
 
    * - View
-     - Bank (``make`` target)
-     - Top
+     - Files of each level
    * - GDS
-     - ``bank-gds``: ``build/hcs_bank/results/asap7/hcs_bank/base/6_final.gds``
-     - Not built yet
+     - ``hcs_bank.gds``, ``hcs_top.gds``
    * - LEF abstract
-     - ``bank-views``: ``build/hcs_bank/views/hcs_bank.lef``
-     - Not built yet
+     - ``hcs_bank.lef``, ``hcs_top.lef``
    * - Liberty, one per corner
-     - ``bank-views``: ``hcs_bank_slow.lib``, ``hcs_bank_fast.lib``, ``hcs_bank_typ.lib``
-     - Not built yet
-   * - Netlist, SPEF, SDC
-     - ``bank-final``: ``6_final.v``, ``6_final.spef``, ``6_final.sdc``
-     - Not built yet
+     - ``<level>_slow.lib``, ``<level>_fast.lib``, ``<level>_typ.lib``
+   * - Netlist and SPEF
+     - ``<level>.v``, ``<level>.spef``
+   * - SDC, one per mode
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``
 
-Each Liberty view is written in its own session with one corner loaded, from an SDC without a driving cell on the
-clock, so that the fast view keeps the fast clock-to-output. The views of the bank are taken from its routed and
+Each Liberty view is written in its own session with one corner loaded, so that the fast view keeps the fast
+clock-to-output, and from an SDC without a driving cell on any input, because the view would otherwise count the
+driver's delay into every arc. The SDC of each mode is the level's constraint file read as the sign-off reads it,
+with the built tree and the flow's own extraction, and written out whole: each port budget names the register nearest the mean clock arrival as
+its reference pin, so the file needs no helper script. The views are taken from each level's routed and
 extracted database. None of these files is kept in the repository: ``make`` rebuilds them.

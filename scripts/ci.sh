@@ -25,10 +25,10 @@ step() {
 # Lint first, since everything else reads the RTL
 step lint make --no-print-directory lint
 
-# Testbench and mutants at both levels, on CPUs 8 to 14, beside the flow
+# Testbench, coverage and mutants at both levels, on CPUs 8 to 14, beside the flow
 (
-  step function_bank taskset -c 8-14 signoff run signoff/hcs_bank.toml --only lock,design,bench,mutants --out build/ci/function_bank
-  step function_top taskset -c 8-14 signoff run signoff/hcs_top.toml --only lock,design,bench,mutants --out build/ci/function_top
+  step function_bank taskset -c 8-14 signoff run signoff/hcs_bank.toml --only lock,design,bench,coverage,mutants --out build/ci/function_bank
+  step function_top taskset -c 8-14 signoff run signoff/hcs_top.toml --only lock,design,bench,coverage,mutants --out build/ci/function_top
 ) &
 function_group=$!
 

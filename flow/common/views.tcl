@@ -14,7 +14,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 puts "$::env(DESIGN_NAME) views from 6_final.odb and 6_final.spef at corner $view_corner"
 
-# Read the constraints of the built tree, with the clock port undriven
+# Read the constraints of the built tree, with no input driven
 set ::timing_view 1
 set ::clock_tree_built 1
 source $::env(BANK_SDC)

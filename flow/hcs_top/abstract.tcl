@@ -13,22 +13,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(BANK_ODB)
 puts "Bank views: $::env(BANK_ODB) at corner $view_corner"
 
-# Read the bank constraints without a driver on the clock
-# write_timing_model counts the clock port's driving cell into every arc (about 25 ps), which
-# would hide hold at the top, so set_driving_cell skips clk while the SDC is read.
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {
-  set ports {}
-  foreach port [lindex $args end] {
-    if {[get_full_name $port] ne "clk"} {
-      lappend ports $port
-    }
-  }
-  sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
-}
+# Read the bank constraints with no input driven
+set ::timing_view 1
 source $::env(BANK_SDC)
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
 
 # Estimate the wires
 source $::env(PLATFORM_DIR)/setRC.tcl
