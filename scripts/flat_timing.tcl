@@ -2,10 +2,7 @@
 
 # make flat-timing runs this once per corner and mode, first on the bank alone (FLAT_DESIGN
 # hcs_bank, no FLAT_BANK_*), which writes FLAT_BOUNDARY, then on both levels flat, which reads it.
-# So far it has run on the routed bank alone, at SS and FF in both modes, and on the top's netlist
-# from its placed database. The top has no SPEF yet, so that run stops at the input check. The
-# hierarchy was exercised once with a SPEF that annotates only the top's clk net, which fails
-# the annotation check as it should.
+# Each run times setup and hold at its corner.
 
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
@@ -53,8 +50,8 @@ puts $report "Flat timing of $design, mode $mode, corner $corner"
 
 # Check the inputs
 switch $corner {
-  SS { set delay_type max; set check setup; set role slow }
-  FF { set delay_type min; set check hold; set role fast }
+  SS { set role slow }
+  FF { set role fast }
   default { fail "corner $corner is neither SS nor FF"; finish }
 }
 set hierarchical [expr {[info exists ::env(FLAT_BANK_NETLIST)] && $::env(FLAT_BANK_NETLIST) ne ""}]
@@ -246,29 +243,24 @@ if {$partial > $tolerance} {
   fail "$partial partially annotated drivers, more than $tolerance"
 }
 
-# Find the overall worst slack
-puts "flat_timing: timing $check"
-set worst ""
-foreach path_end [find_timing_paths -path_delay $delay_type -group_path_count 1 -sort_by_slack] {
-  if {$worst eq "" || [$path_end slack] < [$worst slack]} {
-    set worst $path_end
+# Read the bank's own boundary
+# The bank alone writes, for setup and for hold, the clock arrival at its tree's root and the
+# worst arrival and required time at its ports, as its SDC sets them. Flat, each copy is compared
+# with those after the shift of its clock root, so each figure below is the port delay that the
+# top puts on the bank, on the scale of the bank's budgets. The wire between the outside cell and the bank pin is left out of
+# the figure, and only the flat slack covers it.
+if {$hierarchical} {
+  if {![file readable $boundary_file]} {
+    fail "missing bank boundary $boundary_file (run the bank alone first)"
+    finish
   }
-}
-if {$worst eq ""} {
-  fail "no constrained path"
-  finish
-}
-set worst_slack [expr {1e12 * [$worst slack]}]
-puts $report [format "Worst %s slack: %.1f ps, %s to %s" $check $worst_slack \
-  [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
-if {$worst_slack < 0} {
-  fail [format "worst %s slack %.1f ps" $check $worst_slack]
+  set boundary_channel [open $boundary_file]
+  set alone_checks [read $boundary_channel]
+  close $boundary_channel
 }
 
-# Take the clock figures
-# Setup and the late arrivals go together, hold and the early ones.
+# Take the clock period
 set period [get_property [get_clocks clk] period]
-set arrival_property arrival_${delay_type}_rise
 
 # Set the budgets
 set input_budget {}
@@ -325,203 +317,223 @@ proc arrival_statistics {pins property} {
     [expr {$total / [llength $values]}]]
 }
 
-puts "flat_timing: clock arrivals"
-puts $report [format "\nClock arrival at register clock pins (%s, ps)" [string map {_rise ""} $arrival_property]]
-# OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so in shift mode
-# the registers behind the gates have no arrival here, and are counted apart.
-puts $report [format "  %-16s %6s %8s %8s %8s %10s" group pins min max mean "no clock"]
-set means {}
-set all_values {}
-foreach group [concat top [lsort [dict keys $banks]] regfile] {
-  set pins [dict get $clock_pins $group]
-  if {[llength $pins] == 0} {
-    continue
-  }
-  lassign [arrival_statistics $pins $arrival_property] count low high mean
-  set label [expr {$group eq "" ? $design : $group}]
-  if {$group eq "regfile"} {
-    set label "register files"
-  }
-  puts $report [format "  %-16s %6d %8.1f %8.1f %8.1f %10d" $label $count $low $high $mean \
-    [expr {[llength $pins] - $count}]]
-  dict set means $group $mean
-  lappend all_values $low $high
-}
-set group_means [dict values $means]
-puts $report [format "  Spread over all groups %.1f ps, between group means %.1f ps" \
-  [expr {[tcl::mathfunc::max {*}$all_values] - [tcl::mathfunc::min {*}$all_values]}] \
-  [expr {[tcl::mathfunc::max {*}$group_means] - [tcl::mathfunc::min {*}$group_means]}]]
-
-# Read the bank's own boundary
-# The bank alone writes the clock arrival at its tree's root and the worst arrival and required
-# time at its ports, as its SDC sets them. Flat, each copy is compared with those after the shift
-# of its clock root, so each figure below is the port delay that the top puts on the bank, on the
-# scale of the bank's budgets. The wire between the outside cell and the bank pin is left out of
-# the figure, and only the flat slack covers it.
-if {$hierarchical} {
-  if {![file readable $boundary_file]} {
-    fail "missing bank boundary $boundary_file (run the bank alone first)"
-    finish
-  }
-  set boundary_channel [open $boundary_file]
-  set alone [read $boundary_channel]
-  close $boundary_channel
-}
-
-# Time each bank boundary
-set all_registers [all_registers -cells]
-set all_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+# Time setup and hold
+# Setup takes the late arrivals and hold the early ones, at this corner's delays.
 set details {}
-puts $report [format "\n%s slack at each bank boundary, and effective port delays (ps)" [string totitle $check]]
-puts $report [format "  %-10s %9s %9s %9s %9s %-24s %9s %-24s" bank into "out of" inside input "(port)" output "(port)"]
-foreach name [lsort [dict keys $banks]] {
-  set instance [dict get $banks $name]
-  set label [expr {$name eq "" ? $design : $name}]
-  puts "flat_timing: boundary of $label"
-  set prefix [expr {$name eq "" ? "" : "$name/"}]
-
-  # Collect the boundary pins
-  set into {}
-  set out_of {}
-  set clock_pin ""
-  set iterator [$instance pin_iterator]
-  while {[$iterator has_next]} {
-    set pin [$iterator next]
-    if {[get_name [$pin port]] eq "clk"} {
-      set clock_pin $pin
-    } elseif {[get_property $pin direction] eq "input"} {
-      lappend into $pin
-    } else {
-      lappend out_of $pin
+set boundary_out {}
+foreach {delay_type check} {max setup min hold} {
+  # Find the overall worst slack
+  puts "flat_timing: timing $check"
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay $delay_type -group_path_count 1 -sort_by_slack] {
+    if {$worst eq "" || [$path_end slack] < [$worst slack]} {
+      set worst $path_end
     }
   }
-  $iterator finish
-
-  # Measure the clock root
-  set root_name ""
-  set root_arrival ""
-  foreach other [pins_connected $clock_pin] {
-    if {[$other is_leaf] && [$other is_load] && [string match "$prefix*" [get_full_name $other]]} {
-      set arrival [get_property $other arrival_${delay_type}_rise]
-      if {[string is double -strict $arrival] && ($root_arrival eq "" || $arrival > $root_arrival)} {
-        set root_arrival $arrival
-        set root_name [string range [get_full_name $other] [string length $prefix] end]
-      }
-    }
-  }
-  if {$root_name eq ""} {
-    fail "$label: no clock arrival at its clock root"
+  if {$worst eq ""} {
+    fail "no constrained $check path"
     continue
   }
-
-  # Find the worst arrival and required time outside
-  set input_arrival ""
-  set input_port ""
-  set output_required ""
-  set output_port ""
-  foreach pin [concat $into $out_of] {
-    set is_input [expr {[get_property $pin direction] eq "input"}]
-    foreach other [pins_connected $pin] {
-      if {!([$other is_top_level_port] || ([$other is_leaf] && ![string match "$prefix*" [get_full_name $other]]))} {
-        continue
-      }
-      foreach edge {rise fall} {
-        set arrival [get_property $other arrival_${delay_type}_$edge]
-        set slack [get_property $other slack_${delay_type}_$edge]
-        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-          continue
-        }
-        if {$is_input && [$other is_driver]} {
-          if {$input_arrival eq "" || ($delay_type eq "max" ? $arrival > $input_arrival : $arrival < $input_arrival)} {
-            set input_arrival $arrival
-            set input_port [get_name [$pin port]]
-          }
-        } elseif {!$is_input && [$other is_load] && [string is double -strict $slack] && abs($slack) < 1e6} {
-          set required [expr {$delay_type eq "max" ? $arrival + $slack : $arrival - $slack}]
-          if {$output_required eq "" || ($delay_type eq "max" ? $required < $output_required : $required > $output_required)} {
-            set output_required $required
-            set output_port [get_name [$pin port]]
-          }
-        }
-      }
-    }
+  set worst_slack [expr {1e12 * [$worst slack]}]
+  puts $report [format "Worst %s slack: %.1f ps, %s to %s" $check $worst_slack \
+    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+  if {$worst_slack < 0} {
+    fail [format "worst %s slack %.1f ps" $check $worst_slack]
   }
 
-  # Compare with the bank alone
-  set shift 0.0
-  set reference_input $input_arrival
-  set reference_output $output_required
-  if {$hierarchical} {
-    set flat_root [get_property [sta::find_pin "$prefix[dict get $alone root]"] arrival_${delay_type}_rise]
-    set shift [expr {$flat_root - [dict get $alone root_arrival]}]
-    set reference_input [dict get $alone input_arrival]
-    set reference_output [dict get $alone output_required]
-  } else {
-    set boundary_channel [open $boundary_file w]
-    puts $boundary_channel [list root $root_name root_arrival $root_arrival \
-      input_arrival $input_arrival output_required $output_required]
-    close $boundary_channel
-  }
-  set budget_index [expr {$delay_type eq "max" ? 1 : 0}]
-  set input_delay "-"
-  set output_delay "-"
-  set verdict ok
-  if {$input_arrival ne ""} {
-    set input_delay [expr {[lindex $input_budget $budget_index] + $input_arrival - $shift - $reference_input}]
-    if {$delay_type eq "max" ? $input_delay > [lindex $input_budget 1] + 0.05 : $input_delay < [lindex $input_budget 0] - 0.05} {
-      set verdict over
-      fail [format "%s input %s at %.1f ps, budget %.0f" $label $input_port $input_delay [lindex $input_budget $budget_index]]
-    }
-    set input_delay [format "%.1f" $input_delay]
-  }
-  if {$output_required ne ""} {
-    if {$delay_type eq "max"} {
-      set output_delay [expr {[lindex $output_budget 1] + $reference_output - ($output_required - $shift)}]
-    } else {
-      set output_delay [expr {[lindex $output_budget 0] - ($output_required - $shift - $reference_output)}]
-    }
-    if {$delay_type eq "max" ? $output_delay > [lindex $output_budget 1] + 0.05 : $output_delay < [lindex $output_budget 0] - 0.05} {
-      set verdict over
-      fail [format "%s output %s at %.1f ps, budget %.0f" $label $output_port $output_delay [lindex $output_budget $budget_index]]
-    }
-    set output_delay [format "%.1f" $output_delay]
-  }
-
-  # Find the worst paths
-  set slacks {}
-  set registers {}
-  foreach cell $all_registers {
-    if {[string match "$prefix*" [get_full_name $cell]]} {
-      lappend registers $cell
-    }
-  }
-  set endpoints $registers
-  foreach cell $all_gates {
-    if {[string match "$prefix*" [get_full_name $cell]]} {
-      lappend endpoints $cell
-    }
-  }
-  foreach {path_label options} [list into [list -through $into] "out of" [list -through $out_of] \
-                              inside [list -from $registers -to $endpoints]] {
-    set path_end [lindex [find_timing_paths {*}$options -path_delay $delay_type -group_path_count 1] 0]
-    if {$path_end eq ""} {
-      lappend slacks "-"
+  # Measure the clock arrivals
+  puts "flat_timing: clock arrivals"
+  set arrival_property arrival_${delay_type}_rise
+  puts $report [format "\nClock arrival at register clock pins (%s, ps)" [string map {_rise ""} $arrival_property]]
+  # OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so in shift mode
+  # the registers behind the gates have no arrival here, and are counted apart.
+  puts $report [format "  %-16s %6s %8s %8s %8s %10s" group pins min max mean "no clock"]
+  set means {}
+  set all_values {}
+  foreach group [concat top [lsort [dict keys $banks]] regfile] {
+    set pins [dict get $clock_pins $group]
+    if {[llength $pins] == 0} {
       continue
     }
-    lappend slacks [format "%.1f" [expr {1e12 * [$path_end slack]}]]
-    with_output_to_variable text [list report_checks {*}$options -path_delay $delay_type -group_path_count 1 \
-      -digits 1 -fields {cap slew}]
-    lappend details "$label $path_label" $text
+    lassign [arrival_statistics $pins $arrival_property] count low high mean
+    set label [expr {$group eq "" ? $design : $group}]
+    if {$group eq "regfile"} {
+      set label "register files"
+    }
+    puts $report [format "  %-16s %6d %8.1f %8.1f %8.1f %10d" $label $count $low $high $mean \
+      [expr {[llength $pins] - $count}]]
+    dict set means $group $mean
+    lappend all_values $low $high
   }
-  set row [format "  %-10s %9s %9s %9s %9s %-24s %9s %-24s %s" $label {*}$slacks \
-    $input_delay $input_port $output_delay $output_port $verdict]
-  puts $row
-  puts $report $row
+  set group_means [dict values $means]
+  puts $report [format "  Spread over all groups %.1f ps, between group means %.1f ps" \
+    [expr {[tcl::mathfunc::max {*}$all_values] - [tcl::mathfunc::min {*}$all_values]}] \
+    [expr {[tcl::mathfunc::max {*}$group_means] - [tcl::mathfunc::min {*}$group_means]}]]
+
+  # Time each bank boundary
+  set all_registers [all_registers -cells]
+  set all_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+  puts $report [format "\n%s slack at each bank boundary, and effective port delays (ps)" [string totitle $check]]
+  puts $report [format "  %-10s %9s %9s %9s %9s %-24s %9s %-24s" bank into "out of" inside input "(port)" output "(port)"]
+  foreach name [lsort [dict keys $banks]] {
+    set instance [dict get $banks $name]
+    set label [expr {$name eq "" ? $design : $name}]
+    puts "flat_timing: boundary of $label"
+    set prefix [expr {$name eq "" ? "" : "$name/"}]
+
+    # Collect the boundary pins
+    set into {}
+    set out_of {}
+    set clock_pin ""
+    set iterator [$instance pin_iterator]
+    while {[$iterator has_next]} {
+      set pin [$iterator next]
+      if {[get_name [$pin port]] eq "clk"} {
+        set clock_pin $pin
+      } elseif {[get_property $pin direction] eq "input"} {
+        lappend into $pin
+      } else {
+        lappend out_of $pin
+      }
+    }
+    $iterator finish
+
+    # Measure the clock root
+    set root_name ""
+    set root_arrival ""
+    foreach other [pins_connected $clock_pin] {
+      if {[$other is_leaf] && [$other is_load] && [string match "$prefix*" [get_full_name $other]]} {
+        set arrival [get_property $other arrival_${delay_type}_rise]
+        if {[string is double -strict $arrival] && ($root_arrival eq "" || $arrival > $root_arrival)} {
+          set root_arrival $arrival
+          set root_name [string range [get_full_name $other] [string length $prefix] end]
+        }
+      }
+    }
+    if {$root_name eq ""} {
+      fail "$label: no clock arrival at its clock root"
+      continue
+    }
+
+    # Find the worst arrival and required time outside
+    set input_arrival ""
+    set input_port ""
+    set output_required ""
+    set output_port ""
+    foreach pin [concat $into $out_of] {
+      set is_input [expr {[get_property $pin direction] eq "input"}]
+      foreach other [pins_connected $pin] {
+        if {!([$other is_top_level_port] || ([$other is_leaf] && ![string match "$prefix*" [get_full_name $other]]))} {
+          continue
+        }
+        foreach edge {rise fall} {
+          set arrival [get_property $other arrival_${delay_type}_$edge]
+          set slack [get_property $other slack_${delay_type}_$edge]
+          if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            continue
+          }
+          if {$is_input && [$other is_driver]} {
+            if {$input_arrival eq "" || ($delay_type eq "max" ? $arrival > $input_arrival : $arrival < $input_arrival)} {
+              set input_arrival $arrival
+              set input_port [get_name [$pin port]]
+            }
+          } elseif {!$is_input && [$other is_load] && [string is double -strict $slack] && abs($slack) < 1e6} {
+            set required [expr {$delay_type eq "max" ? $arrival + $slack : $arrival - $slack}]
+            if {$output_required eq "" || ($delay_type eq "max" ? $required < $output_required : $required > $output_required)} {
+              set output_required $required
+              set output_port [get_name [$pin port]]
+            }
+          }
+        }
+      }
+    }
+
+    # Compare with the bank alone
+    set shift 0.0
+    set reference_input $input_arrival
+    set reference_output $output_required
+    if {$hierarchical} {
+      if {![dict exists $alone_checks $check root]} {
+        fail "$label: no $check figures for the bank alone in $boundary_file"
+        continue
+      }
+      set alone [dict get $alone_checks $check]
+      set flat_root [get_property [sta::find_pin "$prefix[dict get $alone root]"] arrival_${delay_type}_rise]
+      set shift [expr {$flat_root - [dict get $alone root_arrival]}]
+      set reference_input [dict get $alone input_arrival]
+      set reference_output [dict get $alone output_required]
+    } else {
+      dict set boundary_out $check [list root $root_name root_arrival $root_arrival \
+        input_arrival $input_arrival output_required $output_required]
+    }
+    set budget_index [expr {$delay_type eq "max" ? 1 : 0}]
+    set input_delay "-"
+    set output_delay "-"
+    set verdict ok
+    if {$input_arrival ne ""} {
+      set input_delay [expr {[lindex $input_budget $budget_index] + $input_arrival - $shift - $reference_input}]
+      if {$delay_type eq "max" ? $input_delay > [lindex $input_budget 1] + 0.05 : $input_delay < [lindex $input_budget 0] - 0.05} {
+        set verdict over
+        fail [format "%s input %s at %.1f ps, budget %.0f" $label $input_port $input_delay [lindex $input_budget $budget_index]]
+      }
+      set input_delay [format "%.1f" $input_delay]
+    }
+    if {$output_required ne ""} {
+      if {$delay_type eq "max"} {
+        set output_delay [expr {[lindex $output_budget 1] + $reference_output - ($output_required - $shift)}]
+      } else {
+        set output_delay [expr {[lindex $output_budget 0] - ($output_required - $shift - $reference_output)}]
+      }
+      if {$delay_type eq "max" ? $output_delay > [lindex $output_budget 1] + 0.05 : $output_delay < [lindex $output_budget 0] - 0.05} {
+        set verdict over
+        fail [format "%s output %s at %.1f ps, budget %.0f" $label $output_port $output_delay [lindex $output_budget $budget_index]]
+      }
+      set output_delay [format "%.1f" $output_delay]
+    }
+
+    # Find the worst paths
+    set slacks {}
+    set registers {}
+    foreach cell $all_registers {
+      if {[string match "$prefix*" [get_full_name $cell]]} {
+        lappend registers $cell
+      }
+    }
+    set endpoints $registers
+    foreach cell $all_gates {
+      if {[string match "$prefix*" [get_full_name $cell]]} {
+        lappend endpoints $cell
+      }
+    }
+    foreach {path_label options} [list into [list -through $into] "out of" [list -through $out_of] \
+                                inside [list -from $registers -to $endpoints]] {
+      set path_end [lindex [find_timing_paths {*}$options -path_delay $delay_type -group_path_count 1] 0]
+      if {$path_end eq ""} {
+        lappend slacks "-"
+        continue
+      }
+      lappend slacks [format "%.1f" [expr {1e12 * [$path_end slack]}]]
+      with_output_to_variable text [list report_checks {*}$options -path_delay $delay_type -group_path_count 1 \
+        -digits 1 -fields {cap slew}]
+      lappend details "$check, $label $path_label" $text
+    }
+    set row [format "  %-10s %9s %9s %9s %9s %-24s %9s %-24s %s" $label {*}$slacks \
+      $input_delay $input_port $output_delay $output_port $verdict]
+    puts $row
+    puts $report $row
+  }
+}
+
+# Keep the bank's own boundary
+if {!$hierarchical} {
+  set boundary_channel [open $boundary_file w]
+  puts $boundary_channel $boundary_out
+  close $boundary_channel
 }
 
 # Write the worst paths
 foreach {label text} $details {
-  puts $report "\nWorst $check path, $label"
+  puts $report "\nWorst $label path"
   puts $report $text
 }
 puts "flat_timing: report in $report_file"

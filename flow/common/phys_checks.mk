@@ -25,8 +25,11 @@ FLAT_COMMON = FLAT_REGFILE_LIB=$(FLAT_REGFILE_LIB) FLAT_BUDGETS=signoff/hcs_bank
 .PHONY: flat-timing clock-skew utilization vt-share phys-checks phys-checks-bad
 
 # Time the bank alone for its boundary, then both levels flat, at each corner and mode
+# Boundaries of an earlier run are removed first, so that a failed bank run leaves none to compare
+# against, and the flat run is skipped and counted as failed.
 flat-timing:
 	mkdir -p $(PHYS_WORK)/flat
+	rm -f $(PHYS_WORK)/flat/bank_*.boundary
 	status=0; \
 	for corner in SS FF; do \
 	  if [ $$corner = SS ]; then libs="$(FLAT_LIBS_SS)"; else libs="$(FLAT_LIBS_FF)"; fi; \
@@ -36,8 +39,11 @@ flat-timing:
 	      FLAT_NETLIST=$(FLAT_BANK_NETLIST) FLAT_SPEF=$(FLAT_BANK_PARASITICS)/$$corner.spef \
 	      FLAT_SDC=constraints/hcs_bank.sdc FLAT_BOUNDARY=$(PHYS_WORK)/flat/bank_$${mode}_$$corner.boundary \
 	      FLAT_REPORT=$(PHYS_WORK)/flat/bank_$${mode}_$$corner.rpt \
-	      $(PHYS_STA) scripts/flat_timing.tcl > $(PHYS_WORK)/flat/bank_$${mode}_$$corner.log 2>&1; \
+	      $(PHYS_STA) scripts/flat_timing.tcl > $(PHYS_WORK)/flat/bank_$${mode}_$$corner.log 2>&1 || status=1; \
 	    tail -n 1 $(PHYS_WORK)/flat/bank_$${mode}_$$corner.log; \
+	    if [ ! -s $(PHYS_WORK)/flat/bank_$${mode}_$$corner.boundary ]; then \
+	      echo "flat-timing: FAIL, the bank alone wrote no boundary for $$mode $$corner"; status=1; continue; \
+	    fi; \
 	    echo "flat-timing: top and banks flat, $$mode $$corner"; \
 	    $(FLAT_COMMON) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" FLAT_DESIGN=hcs_top \
 	      FLAT_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SPEF=$(FLAT_TOP_PARASITICS)/$$corner.spef \
