@@ -16,16 +16,26 @@ routed picture after its ECO rounds is `runs/images/bank_route_r040.png`).
 
 ## Status
 
-The design is **not signed off**: the bank partition is, the top is not.
+The design is **not signed off** at either level as built now.
 
-The bank partition (0.65 target density, 96.12 x 63.72 um) was rebuilt from a clean checkout in run r039 (its route
-equal to run r033's) and, after three timing ECO rounds on its routed database, gives **SIGNOFF PASS** in run r040
-(`runs/r040_bank_signoff_and_plain_route.rst`): setup +30.5 ps at SS, hold +5.7 ps at FF, port-register skew
-44.6 ps against 47.05, clock slew 47.8 ps against 60, IR drop 0.381%, DRC and LVS clean, its figures recorded in
-`runs/signoff.csv`. Its third round was the first with the ECO's split of every repeater net whose loads see over
-200 ps of slew (from -80.7 ps to +7.9 ps in the flow's own final report). Whether a clean rebuild, which now runs
-rounds until the final report meets timing (`make bank-eco-rounds`), gets there with the script as it stands has
-not been shown: the rebuild that would show it was killed in its detailed route beside the top's.
+The bank partition (0.65 target density, 96.12 x 63.72 um) gave **SIGNOFF PASS** in run r040
+(`runs/r040_bank_signoff_and_plain_route.rst`, figures in `runs/signoff.csv`): setup +30.5 ps at SS, hold +5.7 ps at
+FF, port-register skew 44.6 ps against 47.05, clock slew 47.8 ps against 60, IR drop 0.381%, DRC and LVS clean. Its
+three ECO rounds ran as the script grew. Rebuilt from a clean checkout in run r041
+(`runs/r041_rebuild_apb_mend.rst`), the bank routes exactly as before (-139.2 ps at SS), and `make bank-eco-rounds`
+stops after two rounds with the flow's final report met (+9.9 ps at SS, +2.4 ps at FF); its whole sign-off then
+gives **SIGNOFF FAIL** on two items, setup -1.1 ps at SS at one of 8,330 endpoints (an ingress input) and
+port-register skew of 55.7 ps at SS (174 of 3,468 over, the ingress registers late) and 49.3 ps at TT, against
+47.05. Both are in `signoff/pending`; the 25 other checks pass, DRC and LVS among them.
+
+The APB bridge now resets from the edge after its synchronized reset pin falls and holds `apb_pready` low from then
+(commit 6b2191d), so a one-edge APB reset that cuts a transfer no longer hands its answer to the next transfer; the
+testbench sweeps that reset over ten offsets into a transfer. The top with that change was rebuilt in run r041
+through global route only: -234.4 ps at SS (TNS -46.9 ns) and hold -44.0 ps at FF with the global route's parasitics,
+against -132.0 ps for run r040's placement of the same flow; the worst path is again a net broadcast to several banks
+through placement repeaters (a BUFx2 at its end takes 359 ps). A top built with the placement estimate scaled to the
+extraction (r041s) gave -169.1 ps but TNS -79.5 ns at global route, and the scale was not kept. No top carrying the
+change is routed, and the figures below for the routed top are run r040's, on the RTL before it.
 
 The top was routed in run r040 from its plain global route to 0 violations (10 iterations, 2 h 39 min, 35.6 GB), as
 run r038's was; the resistance-aware global route of run r039, far better in timing at global route (-22.5 ps
@@ -37,7 +47,7 @@ hold -44.7 ps at FF at 590 endpoints, 1,602 pins over the slew limit at SS (wors
 pins against 60 and port-register skew of 71.5 ps at SS against 47.05 (126 of 3,890 over; run r038: 341.7 ps and
 122.2 ps); the worst paths are again the request nets along the spine, from a port front's register through placement repeaters
 into 30 to 63 fF of routed wire each. The ECO on the routed top (`make top-eco`, the bank's script) was started
-on a copy of that route in run r040 and had not finished when these figures were committed; the top's GDS, drc,
+on a copy of that route in run r040 and was lost with the build folder before it finished; the top's GDS, drc,
 lvs, ir and the rest of the whole sign-off have not been run on any route since run r026d.
 
 The top's last whole `signoff` run is that of run r026d at commit 8c5c044: routed, but dirty (one iteration of
@@ -50,8 +60,8 @@ passes on the synthesized netlist; the grid's via pads, which had closed a third
 to long wires unseen by global route, now close about 10%; and on the lower bank global route converges with no
 overflow, and the first detailed-route iteration leaves 77,928 violations (r026d: 169,619), most on M2 and M3.
 The top is not yet routed clean and has not been signed off again. It is also far over its cell ceiling.
-Testbench figures come from commit 65b19f1; layout figures from the run named in each row (`runs/index.rst` gives
-each run's commit).
+Testbench figures come from commit 65b19f1 (the testbench and coverage passed again at commit 6b2191d); layout figures
+from the run named in each row (`runs/index.rst` gives each run's commit).
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -72,16 +82,18 @@ each run's commit).
 | Bank DRC and LVS | clean | clean | sign-off of the rebuilt bank (r020) at 9b4146d |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS | rebuilt bank (r020), at 9b4146d and 18a5c3d |
 | Bank sign-off at 0.65 density | SIGNOFF PASS | SIGNOFF PASS: setup +30.5 ps at SS, hold +5.7 ps at FF, port skew 44.6 ps, clock slew 47.8 ps, IR drop 0.381%, 28 checks pass; recorded in `runs/signoff.csv` | r040: the bank rebuilt in r039, after three ECO rounds (the third with commit 95a3e67's eco.tcl) |
+| Bank sign-off, clean rebuild | SIGNOFF PASS | SIGNOFF FAIL: setup -1.1 ps at SS (1 endpoint), port skew 55.7 ps at SS and 49.3 ps at TT (missed); hold +2.4 ps at FF, clock slew 47.7 ps, IR drop 0.381%, 25 checks pass | r041 (commit f4f7696's flow), after two ECO rounds |
 | Top setup slack at SS, placed | within 5% of 941 ps | -30.4 ps, TNS -0.12 ns | r026 (commit 5bb284d) |
 | Top setup slack at SS, after the clock tree | at least 0 | -10.1 ps, TNS -0.13 ns (hold +10.6 ps at FF), placement estimate, after slew, setup and hold repair (missed; r038: +9.8 ps) | r039 (commit 38069a1), the tree under the routed r040 |
 | Top setup slack at SS, global route | at least 0 | -132.0 ps, TNS -31.7 ns; hold -37.4 ps at FF, plain route (missed; resistance-aware in r039: -22.5 ps, but its detailed route did not converge) | r040 (commit 95a3e67) |
+| Top setup slack at SS, global route, mended APB bridge | at least 0 | -234.4 ps, TNS -46.9 ns; hold -44.0 ps at FF (missed) | r041 (commit e2a48c7) |
 | Top setup and hold slack, extracted | at least 0 | setup -265.2 ps at SS (2,521 endpoints, -181.3 ns), hold -44.7 ps at FF (590 endpoints), 1,602 pins over the slew limit at SS, before any ECO (missed; r038: -262.4 ps) | sign-off --only routing,timing on the routed r040 (commit 95a3e67's flow) |
 | Top global-route overflow | 0 | 0 after the tree, on the lower bank and the M3 grid | r029b, r030, r032, r036 (with the grid's halo, ac9d7d7) |
 | Top detailed-route violations | 0 | 0; the sign-off's routing check passes | r036, r038 and r040 (plain global route, commit 95a3e67's flow), sign-off --only routing,timing |
 | Top DRC and LVS | clean | 27 of 30 DRC items fail; 2,847 shorts (missed) | sign-off of r026d at 8c5c044 |
 | Top IR drop, bump-fed | at most 2.5% | 5.81% VDD, 6.37% VSS (missed) | sign-off of r026d at 8c5c044 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL | r026d at 8c5c044 |
-| Flat timing across both levels | bank budgets met | setup -676.0 ps at SS, hold -116.4 ps at FF; every bank boundary over budget (missed) | own script on r026d |
+| Flat timing across both levels | bank budgets met, setup and hold at SS and FF | setup -676.0 ps at SS, hold -116.4 ps at FF; every bank boundary over budget (missed; hold at SS and setup at FF were not timed then) | own script on r026d |
 | Utilization, both levels | 53% of final cells | 52.7% with the routed top and bank | own script, r026d |
 | Channels between banks | at most 12 um | 11.74 to 11.88 um | own script, r026d |
 | SLVT share | at most 28% | 6.0% over both levels | own script, r026d and the rebuilt bank |
@@ -125,14 +137,22 @@ Closed:
   52,353.8 um2 (the top after its tree in run r026, the routed bank of run r020), which at 53% and 2.2:1 gives a core
   of 466.2 x 211.9 um; the floorplan's 468.45 x 212.22 um stands. Later RTL changes need a reason from a report, a
   review finding or a failing test.
-- CI: lint, testbench and mutants at both levels, the bank through global placement with its floorplan and scan
-  checks, top synthesis, and early sign-off of both levels.
+- CI: lint, testbench, coverage and mutants at both levels, the bank through global placement with its floorplan and
+  scan checks, top synthesis, and early sign-off of both levels (a dry run on a clean clone of commit e2a48c7 passed
+  9 of 9 steps).
+- The APB reset: the bridge closes at the edge after the synchronized pin falls (commit 6b2191d), tested by a sweep
+  of one-edge resets over a transfer, which failed 8 checks on the RTL before the change.
+- The timing views of both levels are written with no input driven (commit f4f7696; the bank's views of run r041 are
+  the first), and `make handoff` writes each level's SDC per mode, func and shift, as the sign-off reads them.
 
 Open, each in `signoff/pending` with its figure:
-- A rebuild of the bank from a clean checkout with the ECO script as it now stands: `make all` runs rounds until the
-  final report meets setup and hold (`make bank-eco-rounds`, at most six), but the signed-off bank's first two
-  rounds ran with the script before the slew split (run r040), so that a clean rebuild reaches SIGNOFF PASS has not
-  been shown.
+- The bank rebuilt from a clean checkout (run r041) fails sign-off by setup -1.1 ps at SS at one ingress input and
+  by port-register skew (55.7 ps at SS, 49.3 ps at TT, against 47.05; the ingress registers come late), after the two
+  ECO rounds that `make bank-eco-rounds` ran until the flow's final report met timing. Run r040's signed-off bank is
+  the only passing one, from rounds run as the script grew. A third round, or a skew repair in the ECO, has not been
+  tried.
+- The top on the bank's new views: the top has not been signed off on views written with no input driven, and no
+  top carrying the mended APB bridge is routed (run r041 stopped at global route, -234.4 ps at SS).
 - The top's routing: runs r036, r038 and r040 route the top to 0 violations by the detailed router's count, and the
   sign-off's routing check passes on each (`--only routing,timing`); the top's GDS, drc and lvs have not been run on
   any of them (the last whole top sign-off, of run r026d, failed both). The resistance-aware global route (run r039)
@@ -145,9 +165,10 @@ Open, each in `signoff/pending` with its figure:
   request nets along the spine through placement repeaters. The ECO on the routed top (`make top-eco`) was started
   in run r040 on a copy of the route (`build/hcs_top_r040e`): on the extraction it read -265.2 ps, cloned 53 clock
   drivers, split 3,012 repeater nets whose loads see over 200 ps of slew (3,097 clones), and estimated -232.1 ps
-  before its repair; its result was not in when these figures were committed.
+  before its repair; it was lost with the build folder before it finished, so the ECO has no result at the top.
 - Flat timing across both levels on run r026d's route (own script; not yet run on a later route): setup -676.0 ps at SS and hold -116.4 ps at FF, and
-  every bank boundary over its budget. The top's registers are clocked at 151.6 to 970.7 ps (mean 808.9) against
+  every bank boundary over its budget. The script now times setup and hold at both corners and fails on a bank-alone
+  run that fails or writes no boundary (commit e2a48c7); across both levels it has not run in that form. The top's registers are clocked at 151.6 to 970.7 ps (mean 808.9) against
   the banks' 651.9 to 776.2 ps at SS.
 - IR drop with the bump feed points: 5.81% on VDD and 6.37% on VSS against 2.5%, worst inside banks 2 and 4 (the
   bank alone drops 0.38%). The analysis draws 467 mW over the 0.101 mm2 die, 4.6 W/mm2, for which the grid was not
@@ -178,8 +199,8 @@ project's sign-off tool. `make model` also needs Debian's `rumur` package.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: lint, testbench and mutants at both levels, the bank through global placement with its floorplan and scan checks, top synthesis, and early sign-off of both levels |
-| `make` (`make all`) | Both levels from a clean checkout to GDS, the bank's ECO included, and the hand-off views in `build/handoff` |
+| `make ci` | The test command: lint, testbench, coverage and mutants at both levels, the bank through global placement with its floorplan and scan checks, top synthesis, and early sign-off of both levels |
+| `make` (`make all`) | Both levels from a clean checkout to GDS, the bank's ECO included, and the hand-off views in `build/handoff` (GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode) |
 | `make signoff` | `make all`, then the command at both levels and the project's own checks |
 | `make function` | Testbench runs through `signoff --only lock,design,bench` at both levels |
 | `make model` | The two Murphi protocol models (outside CI) |
