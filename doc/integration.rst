@@ -137,5 +137,5 @@ Each Liberty view is written in its own session with one corner loaded, so that 
 clock-to-output, and from an SDC without a driving cell on any input, because the view would otherwise count the
 driver's delay into every arc. The SDC of each mode is the level's constraint file read as the sign-off reads it,
 with the built tree and the flow's own extraction, and written out whole: each port budget names the register nearest the mean clock arrival as
-its reference pin, so the file needs no helper script. The views are taken from each level's routed and
+its reference pin, so the file stands alone. The views are taken from each level's routed and
 extracted database. None of these files is kept in the repository: ``make`` rebuilds them.

@@ -10,7 +10,7 @@ puts "$::env(DESIGN_NAME) constraints of mode $::env(SIGNOFF_MODE) from 6_final.
 
 # Read the constraints as the sign-off reads them
 # The port budgets then name the register nearest the mean clock arrival of the flow's own
-# extraction as their reference pin, so the written file needs no helper script.
+# extraction as their reference pin, so the written file stands alone.
 set ::clock_tree_built 1
 source $::env(BANK_SDC)
 
