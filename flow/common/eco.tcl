@@ -2,7 +2,8 @@
 # make bank-eco and make top-eco run it once per round, from the level's 5_route.odb and the last
 # finish's extraction (6_final.spef); the level's configuration gives the SDC (BANK_SDC), the
 # margins and the scale of the estimated wires (ECO_WIRE_R_SCALE, ECO_WIRE_C_SCALE). Its figures
-# below come from the bank; it has not yet run on the top.
+# below come from the bank; on the top its first round (run r044) did not get past its incremental
+# global route of 20,071 nets in over three and a half hours.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc

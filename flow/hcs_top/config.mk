@@ -77,6 +77,8 @@ export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO = 0 0
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/common/scan_swap.tcl
 export PDN_TCL = $(TOP_FLOW)/hcs_top/pdn.tcl
+# V7 arrays of the grid that stand inside another are removed once it is built (pdn_cleanup.tcl).
+export POST_PDN_TCL = $(TOP_FLOW)/hcs_top/pdn_cleanup.tcl
 # M7 straps over each bank, from its west edge to the strap's centre, VSS and VDD alternating.
 # The floorplan keeps M7 pins out of their columns.
 export TOP_BANK_STRAP_WIDTH = 0.544
@@ -173,7 +175,8 @@ export CAP_MARGIN = 20
 # route -124.3 ps, and at the ECO's 1.5 and 1.3 -296.2 ps (3,768 endpoints to repair).
 export TOP_GRT_WIRE_R_SCALE = 1.3
 export TOP_GRT_WIRE_C_SCALE = 1.2
-# Timing ECO: the estimate's wire scale is the bank's (run r037), not yet measured on the top.
+# Timing ECO: the estimate's wire scale is the bank's (run r037). On run r042's routed top the placement
+# estimate at these values read setup -293.7 ps at SS against -382.7 ps extracted (run r043).
 export ECO_WIRE_R_SCALE = 1.5
 export ECO_WIRE_C_SCALE = 1.3
 

@@ -31,6 +31,7 @@ foreach name {VDD VSS} {
 # Build the grid again
 source $::env(PDN_TCL)
 pdngen
+source $::env(TOP_FLOW)/hcs_top/pdn_cleanup.tcl
 
 # Legalize again
 # The placer keeps cells with M2 pins (the flops) from under the M3 straps, whose metal would cover

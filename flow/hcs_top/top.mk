@@ -96,12 +96,20 @@ top-route:
 top-final:
 	$(TOP_ORFS) do-finish
 
-# Timing ECO on the routed top (the bank's ECO script and recipe; not yet run at the top)
+# Timing ECO on the routed top (the bank's ECO script and recipe; run r044's round did not get past its
+# incremental global route)
 top-eco:
 	$(call eco_round,$(TOP_ORFS),$(TOP_RESULTS))
 
 top-gds:
 	$(TOP_ORFS) do-gds
+
+# Grid cleanup on a routed database built before pdn_cleanup.tcl (that file says why): on 5_route,
+# then make top-final; on 6_final, then make top-gds
+PDN_CLEANUP_STAGE ?= 5_route
+top-pdn-cleanup:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hcs_top/pdn_cleanup_stage.tcl PDN_CLEANUP_STAGE=$(PDN_CLEANUP_STAGE) \
+	  RUN_LOG_NAME_STEM=pdn_cleanup_$(PDN_CLEANUP_STAGE)
 
 # Bump feed points for the drop analysis, written into the top's sign-off configuration
 top-power-sources:
