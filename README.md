@@ -7,71 +7,45 @@ partitions (`hcs_bank`, five fakeregfile_128x64 SRAMs each) under a top level (`
 distribution, the response crossbar, the ingress writer, the egress walker and packer, and the control registers.
 The target is ASAP7 at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C.
 
-![Routed top level](runs/images/top_route_r042.png)
+![Routed top level](runs/images/top_route_r043.png)
 
-The picture shows the routed top of run r042 (475.1 x 216.0 um, supply straps and fill hidden): the two rows of
+The picture shows the routed top of run r043 (475.1 x 216.0 um, the flow's final routing picture): the two rows of
 four banks, the south row mirrored, and the top's cells and wires in the 86.4 um spine between them and near the
 edge pins in the side margins. The bank partition is 96.12 x 63.72 um at its 0.65 target density (its routed
 picture after its ECO rounds is `runs/images/bank_route_r042.png`, run r042).
 
 ## Status
 
-The design is **not signed off** at either level as built now.
+The design is **not signed off**: the bank partition is, the top level is not.
 
-The bank partition (0.65 target density, 96.12 x 63.72 um), rebuilt from a clean checkout in run r041 and given a
-third ECO round in run r042 (`runs/r042_bank_clock_split_and_top_route.rst`), gives **SIGNOFF PASS**, figures in
-`runs/signoff.csv`: setup +17.4 ps at SS, hold +5.0 ps at FF, port-register skew 35.1 ps against 47.05, clock slew
-47.7 ps against 60, IR drop 0.381%, DRC and LVS clean, 27 checks pass. Its first two rounds ran with the ECO script
-of commit f4f7696 (after them it failed sign-off by setup -1.1 ps and port skew 55.7 ps, run r041); the third ran
-with the script's split of clock nets whose buffer inputs see over 100 ps of slew, which moved six late leaves to a
-driver of their own. A clean rebuild with the script as it now stands has not been run.
+**Bank partition** (`hcs_bank`, 96.12 x 63.72 um at 0.65 target density). Rebuilt from a clean checkout with the
+committed flow (run r044: route, then ECO rounds with the committed ECO script until the flow's final report meets
+timing, which took two), it gives **SIGNOFF PASS** in a whole run: setup +8.8 ps at SS, hold +5.3 ps at FF,
+port-register skew 37.5 ps against 47.05, clock slew 47.6 ps against 60, IR drop 0.381%, DRC and LVS clean, 28
+checks pass (`runs/r044_top_signoff_clock_read.rst`). The top was built and signed off on the views of the bank of
+run r042, the same route given three ECO rounds with earlier versions of the script, which also gives SIGNOFF PASS
+(setup +17.4 ps, hold +5.0 ps) and is the row in `runs/signoff.csv`.
 
-The APB bridge now resets from the edge after its synchronized reset pin falls and holds `apb_pready` low from then
-(commit 6b2191d), so a one-edge APB reset that cuts a transfer no longer hands its answer to the next transfer; the
-testbench sweeps that reset over ten offsets into a transfer. The top with that change (run r041's placement,
-commit e2a48c7) was routed in run r042 to 0 violations (3 h 6 min at 7 threads, 34.1 GB) and finished on the bank's
-views of run r042, written with no input driven (`runs/r042_bank_clock_split_and_top_route.rst`). A sign-off run
-limited to routing and timing (`--only routing,timing`) passes routing, parasitics, corners, sdc, constrained and
-exceptions, and reads setup -382.7 ps at SS at 2,261 of 56,984 endpoints (-188.4 ns in all), -160.1 ps at TT and
--22.6 ps at FF, output setup -116.7 ps, hold -73.1 ps at FF at 550 endpoints and -68.7 ps at SS, 1,812 pins over the
-slew limit at SS (worst 856.6 ps against 320), clock slew up to 377.4 ps at TT at 604 clock pins against 60, and
-port-register skew of 88.3 ps at SS against 47.05 (367 of 3,889 over). The worst setup path is the ingress writer's
-`wi_data[189]` broadcast to banks 3 and 7 through four placement repeaters, whose wires take 125 to 453 ps each;
-the same class of path read -132.0 ps (run r040's placement) and -234.4 ps (run r041's) at global route, and
--265.2 ps on run r040's routed top. The worst hold paths are scan shifts in port front 7, whose registers' clocks
-are 159 ps apart at FF. The first drc and lvs on a fully routed top (`--only drc,lvs`, run r042) leave one judged
-DRC rule, M6.W.3 (2,562 markers on 212 of the die's 1,056 windows), and 8 shorts between nets that the detailed
-router did not count. No ECO has run on a routed top to its end; the resistance-aware global route (run r039,
--22.5 ps at global route) did not converge in detailed routing and is off (run r040).
+**Top level** (`hcs_top`). Its latest routed layout is run r043's: placed and repaired on a signal wire estimate
+scaled to the extraction (1.5 times the platform's resistance, 1.3 times its capacitance; commit ab92edb), routed to
+0 violations, finished on the bank's views of run r042. Sign-off on it (run r044, `--only routing,timing` and
+`--only drc,lvs`): routing and LVS pass (run r042's 8 shorts are gone), and the grid's M6 pads no longer break
+M6.W.3. Open: setup -341.3 ps at SS at 3,009 of 56,987 endpoints, output setup -85.8 ps, hold -169.2 ps at FF at
+1,162 endpoints, 385 pins over the slew limit at SS, clock slew up to 335.1 ps at TT and port-register skew of
+200.9 ps at SS. DRC first failed V7.S.1-2-3 and V7.W.1 where 36 of the grid's V7 arrays lie inside others on the
+south bank row's edge; the grid now removes them (`flow/hcs_top/pdn_cleanup.tcl`), and with them removed from run
+r043's database (`make top-pdn-cleanup`) drc passes on the deck's 216 sampled windows of 1,078. The rtl and equiv
+checks pass on it. Two causes were read on that route. The
+clock gates' subtrees are routed 120 to 220 ps later than the tree stage's estimate puts them (the ungated
+registers 42 ps), most of it already at global route, because their nets detour around the crowded east-west
+layers at the spine's north edge; and with every register's clock taken to one arrival, the global route's failing
+paths would still read -118.9 ps, in the crossbar's paths into the port output registers and the request buses into
+the banks. No ECO round has finished on a routed top. The top's last whole `signoff` run is run r026d's (commit
+8c5c044), SIGNOFF FAIL. The top is also far over its cell ceiling (79,592 cells against 48,000). The open items are
+listed below, and each open sign-off check is in `signoff/pending` with its figure.
 
-Run r043 (`runs/r043_top_scaled_estimate.rst`) measured why the routed top reads so much worse than the flow
-predicts: on run r042's routed top the flow's placement estimate reads -17.8 ps at SS where the extraction reads
--382.7 ps, and with the signal wires at 1.5 times the platform's resistance and 1.3 times its capacitance it reads
--293.7 ps (TNS -247 ns against -188 ns). The top now places and repairs on that scaled estimate (commit ab92edb).
-Rebuilt from synthesis with it, the repaired tree reads -82.2 ps (TNS -24.6 ns, hold +13.5 ps at FF) and the
-global route -133.7 ps (TNS -14.1 ns, 597 endpoints, no overflow), against -234.4 ps (TNS -46.9 ns, 1,001
-endpoints) for run r041's global route. A second build that seeded the port fronts at the middle of the spine
-was worse (-160.2 ps after the tree) and was dropped. The grid's via rows now stand 0.088 um apart, which takes
-its M6 pads off the M6.W.3 widths; run r043's global route was given that grid before detailed routing
-(`make top-regrid`). That global route was routed to 0 violations (3 h 21 min) and finished on the
-bank's views of run r042; the flow's final report on its extraction reads setup -341.3 ps at SS (TNS -206.4 ns) and
-hold -168.2 ps at FF, so the scaled estimate did not carry to the routed top. Its worst path (port front 5 to bank 4)
-now stands against 421 ps of clock skew between the routed register tree (717.3 ps) and the banks' branch
-(296.4 ps); the routed clock latency is the next cause to read. Run r043 was not signed off, and the sign-off
-figures below stay run r042's.
-
-The top's last whole `signoff` run is that of run r026d at commit 8c5c044: routed, but dirty (one iteration of
-detailed routing left 169,619 violations, nearly all in the spine), SIGNOFF FAIL. It passed lock, design, bench,
-coverage, mutants, gatesim, equiv, structure, crossings, placement, grid, macros, power, parasitics, corners, sdc,
-constrained, exceptions and goals; it failed or left open size, routing, slack, electrical, clocks, lvs, drc, ir
-and rtl, each in `signoff/pending` with its figure (`runs/r026d_top_routed.rst`), and record. Since then (runs
-r029 and r029b, `runs/r029_top_grid.rst`): synthesis keeps the register arrays' entries apart, and the rtl check
-passes on the synthesized netlist; the grid's via pads, which had closed a third of the spine's M4 and M6 tracks
-to long wires unseen by global route, now close about 10%; and on the lower bank global route converges with no
-overflow, and the first detailed-route iteration leaves 77,928 violations (r026d: 169,619), most on M2 and M3.
-The top is not yet routed clean and has not been signed off again. It is also far over its cell ceiling.
-Testbench figures come from commit 65b19f1 (the testbench and coverage passed again at commit 6b2191d); layout figures
-from the run named in each row (`runs/index.rst` gives each run's commit).
+Testbench figures come from commit 65b19f1 (the testbench and coverage passed again at commit 6b2191d); layout
+figures from the run named in each row (`runs/index.rst` gives each run's commit).
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -83,26 +57,19 @@ from the run named in each row (`runs/index.rst` gives each run's commit).
 | Walk latency | at most 5 cycles | 5 | testbench, latency |
 | Line and branch coverage, top | at least 90% | 100% and 100% | signoff coverage at 65b19f1 |
 | Mutants caught, top level | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | signoff mutants at 65b19f1 |
-| Mutants caught, bank level | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | bank sign-off at 9b4146d |
+| Mutants caught, bank level | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | bank sign-off, r044 (commit 5ef3f26) |
 | Bank cells (synthesis) | at most 63,000 | 14,099 | r007, rebuilt in r020 |
 | Top cells (synthesis) | at most 48,000 | 79,592 (missed) | r026 (commit 5bb284d) |
-| Bank setup slack at SS, extracted | at least 0 | +7.5 ps | sign-off of the rebuilt bank (r020) at 9b4146d |
-| Bank hold slack at FF, extracted | at least 0 | +7.2 ps | sign-off of the rebuilt bank (r020) at 9b4146d |
-| Bank IR drop | at most 0.5% | 0.380% | sign-off of the rebuilt bank (r020) at 9b4146d |
-| Bank DRC and LVS | clean | clean | sign-off of the rebuilt bank (r020) at 9b4146d |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS | rebuilt bank (r020), at 9b4146d and 18a5c3d |
-| Bank sign-off at 0.65 density | SIGNOFF PASS | SIGNOFF PASS: setup +30.5 ps at SS, hold +5.7 ps at FF, port skew 44.6 ps, clock slew 47.8 ps, IR drop 0.381%, 28 checks pass; recorded in `runs/signoff.csv` | r040: the bank rebuilt in r039, after three ECO rounds (the third with commit 95a3e67's eco.tcl) |
-| Bank sign-off, clean rebuild | SIGNOFF PASS | SIGNOFF PASS: setup +17.4 ps at SS, hold +5.0 ps at FF, port skew 35.1 ps, clock slew 47.7 ps, IR drop 0.381%, 27 checks pass; recorded in `runs/signoff.csv` | r042: the bank rebuilt in r041, after three ECO rounds (the third with the clock-buffer split) |
-| Top setup slack at SS, placed | within 5% of 941 ps | -30.4 ps, TNS -0.12 ns | r026 (commit 5bb284d) |
-| Top setup slack at SS, after the clock tree | at least 0 | -10.1 ps, TNS -0.13 ns (hold +10.6 ps at FF), placement estimate, after slew, setup and hold repair (missed; r038: +9.8 ps) | r039 (commit 38069a1), the tree under the routed r040 |
-| Top setup slack at SS, global route | at least 0 | -132.0 ps, TNS -31.7 ns; hold -37.4 ps at FF, plain route (missed; resistance-aware in r039: -22.5 ps, but its detailed route did not converge) | r040 (commit 95a3e67) |
-| Top setup slack at SS, global route, mended APB bridge | at least 0 | -234.4 ps, TNS -46.9 ns; hold -44.0 ps at FF (missed) | r041 (commit e2a48c7) |
-| Top setup slack at SS, global route, scaled estimate | at least 0 | -133.7 ps, TNS -14.1 ns at 597 endpoints (missed); -82.2 ps (TNS -24.6 ns) and hold +13.5 ps at FF on the scaled estimate after the tree's repair | r043 (commit ab92edb) |
-| Top setup and hold slack, extracted, scaled estimate | at least 0 | setup -341.3 ps at SS (TNS -206.4 ns), hold -168.2 ps at FF, the flow's final report, before any ECO (missed) | routed r043 top (commit ab92edb), bank views of r042 |
-| Top setup and hold slack, extracted | at least 0 | setup -382.7 ps at SS (2,261 endpoints, -188.4 ns), hold -73.1 ps at FF (550 endpoints), 1,812 pins over the slew limit at SS, before any ECO (missed; r040 on the RTL before the APB mend: -265.2 ps) | sign-off --only routing,timing on the routed r042 top (run r041's placement, commit e2a48c7), bank views of r042 |
-| Top global-route overflow | 0 | 0 after the tree, on the lower bank and the M3 grid | r029b, r030, r032, r036 (with the grid's halo, ac9d7d7) |
-| Top detailed-route violations | 0 | 0; the sign-off's routing check passes | r036, r038, r040 and r042 (plain global route), sign-off --only routing,timing |
-| Top DRC and LVS | clean | one judged DRC rule fails (M6.W.3, 2,562 markers); 8 shorts (missed) | sign-off --only drc,lvs on the routed r042 top |
+| Bank sign-off, clean rebuild with the committed flow | SIGNOFF PASS | SIGNOFF PASS: setup +8.8 ps at SS, hold +5.3 ps at FF, port skew 37.5 ps, clock slew 47.6 ps, IR drop 0.381%, DRC and LVS clean, 28 checks pass | r044 (commit 5ef3f26): route and two ECO rounds |
+| Bank sign-off, the views the top uses | SIGNOFF PASS | SIGNOFF PASS: setup +17.4 ps at SS, hold +5.0 ps at FF, port skew 35.1 ps, clock slew 47.7 ps, IR drop 0.381%, 27 checks pass; recorded in `runs/signoff.csv` | r042: run r041's bank after three ECO rounds with earlier versions of the ECO script |
+| Top setup slack at SS, placed | within 5% of 941 ps | -184.5 ps, TNS -28.4 ns, on the scaled estimate (missed) | r043 (commit ab92edb) |
+| Top setup slack at SS, after the clock tree | at least 0 | -82.2 ps, TNS -24.6 ns, hold +13.5 ps at FF, on the scaled estimate after the tree's repair (missed) | r043 (commit ab92edb) |
+| Top setup slack at SS, global route | at least 0 | -133.7 ps, TNS -14.1 ns at 597 endpoints (missed) | r043 (commit ab92edb) |
+| Top slack, extracted | at least 0 | setup -341.3 ps at SS (3,009 endpoints, -202.1 ns), output setup -85.8 ps, hold -169.2 ps at FF (1,162 endpoints) and -150.8 ps at SS; 385 pins over the slew limit at SS; no ECO (missed) | sign-off --only routing,timing on the routed r043 top (commit ab92edb), bank views of r042 (run r044) |
+| Top clocks | clock slew at most 60 ps at TT, port-register skew at most 47.05 ps | 335.1 ps at 640 of 24,168 clock pins; 200.9 ps at SS, 462 of 3,893 port registers over (missed) | the same sign-off (run r044) |
+| Top global-route overflow | 0 | 0 | r043 |
+| Top detailed-route violations | 0 | 0; the sign-off's routing check passes | r043, sign-off --only routing,timing (run r044) |
+| Top DRC and LVS | clean | clean: LVS, and DRC on the deck's 216 sampled windows of 1,078 once 36 V7 arrays inside others were removed (`make top-pdn-cleanup`) | sign-off --only drc and --only drc,lvs on the routed r043 top (run r044) |
 | Top IR drop, bump-fed | at most 2.5% | 5.81% VDD, 6.37% VSS (missed) | sign-off of r026d at 8c5c044 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL | r026d at 8c5c044 |
 | Flat timing across both levels | bank budgets met, setup and hold at SS and FF | func: setup -556.8 ps and hold -41.0 ps at SS, setup -176.2 ps and hold -73.1 ps at FF; shift: hold +10.1 ps at SS, -17.2 ps at FF; every bank boundary over budget in func (missed) | own script on the routed r042 top and bank |
@@ -134,10 +101,10 @@ Closed:
   65b19f1). Placed WNS went from -194.3 ps (run r024) to -30.4 ps, the busiest cut from 3,423 to 3,081 nets, and
   global route after the tree from 11,767 (run r022d) to 936 over the overflowing gcells after ten passes (run
   r026), converging.
-- The bank partition at 0.65 target density, rebuilt from a clean checkout (run r041, its route equal to runs
-  r039 and r033's): routed, three timing ECO rounds on the routed database (the third with the clock-buffer split),
-  GDS and its views, signed off with SIGNOFF PASS and recorded in `runs/signoff.csv` (run r042; earlier passes: run
-  r040 after three rounds as the script grew, run r037 after six, the 0.57 bank at commit 9b4146d).
+- The bank partition at 0.65 target density, built from a clean checkout by the committed flow (run r044: its route
+  equal to run r041's, then two ECO rounds with the committed ECO script, which stop once the flow's final report
+  meets timing): SIGNOFF PASS in a whole run. The bank whose views the top uses (run r042, the same route after three
+  rounds with earlier versions of the script) also gives SIGNOFF PASS and is recorded in `runs/signoff.csv`.
 - The project's own checks: four-state simulation, scan shift simulation, flat timing across the levels, clock
   arrivals across the levels, utilization, aspect ratio and channels, SLVT share (`make signoff` runs them after the
   command; each is shown to fail on a bad input by its `-bad` target).
@@ -151,6 +118,14 @@ Closed:
 - CI: lint, testbench, coverage and mutants at both levels, the bank through global placement with its floorplan and
   scan checks, top synthesis, and early sign-off of both levels (a dry run on a clean clone of commit e2a48c7 passed
   9 of 9 steps).
+- The top's routing (run r044, on run r043's routed top): 0 violations, the sign-off's routing check passes, LVS
+  is clean (run r042's 8 shorts are gone) and drc passes on the deck's 216 sampled windows of 1,078. The grid's M6
+  pads no longer break M6.W.3 (its via rows 0.088 um apart, commit ab92edb), and the 36 V7 arrays that stood inside
+  others on the south bank row's edge are removed once the grid is built (`flow/hcs_top/pdn_cleanup.tcl`; on run
+  r043's older grid by `make top-pdn-cleanup`).
+- The routed top against the RTL and the synthesized netlist (run r044, `--only rtl,equiv` on run r043's routed
+  top): both pass; six of the allocator's 81,729 compare points rest on 20,000 random cycles, not a proof, and both
+  compare with scan_en at 0.
 - The APB reset: the bridge closes at the edge after the synchronized pin falls (commit 6b2191d), tested by a sweep
   of one-edge resets over a transfer, which failed 8 checks on the RTL before the change.
 - The timing views of both levels are written with no input driven (commit f4f7696; the bank's views of run r041 are
@@ -160,26 +135,13 @@ Closed:
   10,000 ps and scan_en at 1 in shift.
 
 Open, each in `signoff/pending` with its figure:
-- The signed-off bank's three ECO rounds ran with two versions of the ECO script (run r042); `make all` runs the
-  rounds with the script as it now stands until the flow's final report meets timing, and that has not been run
-  from a clean checkout, so whether it reaches SIGNOFF PASS unaided is not known. A clean rebuild in run r043 was
-  stopped in its detailed route (11 violations left, seventh iteration) by the memory guard beside the top's
-  detailed route, before any ECO round.
-- The top's routing: runs r036, r038, r040 and r042 route the top to 0 violations by the detailed router's count,
-  and the sign-off's routing check passes on each (`--only routing,timing`). On the routed top of run r042 the first
-  drc and lvs of a fully routed top (`--only drc,lvs`) find one judged DRC rule broken, M6.W.3 (2,562 markers on 212
-  of 1,056 windows, the 0.192 um M6 pads of the grid's M3 to M8 via stacks), and 8 shorts between nets, two of them
-  on clock nets of the port fronts, not yet located. The top was placed and routed on the bank's abstract written before the bank's ECO rounds, which grew
-  the bank's occupied box by up to 0.23 um at its west and north edges; whether that is where the shorts lie has not
-  been read.
-- The top's timing and clocks: the routed top of run r042 (run r041's placement with the mended APB bridge, the
-  bank's views of run r042) reads setup -382.7 ps at SS at 2,261 endpoints, output setup -116.7 ps, hold -73.1 ps at
-  FF at 550 endpoints, 1,812 pins over the slew limit at SS, clock slew up to 377.4 ps at TT and port-register skew
-  of 88.3 ps at SS (`--only routing,timing`); run r040's routed top, on the RTL before the mend, read -265.2 ps. The
-  worst setup paths are nets broadcast from the ingress writer and the port fronts to several banks through placement
-  repeaters sized on the placement estimate, whose routed wires take 125 to 453 ps a stage; the worst hold paths are
-  scan shifts in port front 7 across a 159 ps clock skew. The ECO on the routed top (`make top-eco`) has not run to
-  its end on any route (run r040's was lost with the build folder).
+- The top's timing and clocks: on run r043's routed top (sign-off `--only routing,timing` on the bank's views of
+  run r042, run r044) setup reads -341.3 ps at SS at 3,009 of 56,987 endpoints, output setup -85.8 ps, hold
+  -169.2 ps at FF at 1,162 endpoints and -150.8 ps at SS, 385 pins over the slew limit at SS (worst 582.5 ps against
+  320), clock slew up to 335.1 ps at TT at 640 clock pins and port-register skew of 200.9 ps at SS (462 of 3,893 over).
+  The worst setup and hold paths both end on port front 5's registers behind its `out_clk` gate, clocked at 762.6 ps
+  at SS against a mean of 561.6 ps. No ECO round has finished on a routed top: the first, on this route, spent over
+  three hours in its incremental global route of 20,071 changed nets.
 - Flat timing across both levels (own script, `make flat-timing`) on the routed top and the signed-off bank of run
   r042, with the sign-off's extractions, setup and hold at SS and FF in each mode: func at SS reads setup -556.8 ps
   (the ingress writer into bank 3's ingress parity register, 174 ps worse than the top's sign-off on the bank's
@@ -191,21 +153,18 @@ Open, each in `signoff/pending` with its figure:
   bank alone drops 0.38%). The analysis draws 467 mW over the 0.101 mm2 die, 4.6 W/mm2, for which the grid was not
   sized. The M8 and M9 straps now stand at 5.4 um a rail instead of 10.8 (commit 20f7b49); no routed top has been
   analysed with them yet.
-- The rtl check on the routed top of r026d: 476 of 24,111 registers' next states differ from the RTL or are
-  unmatched, in egress staging, the walker's context and the packer's slots. Synthesis had merged the staging's
-  40 link writes into wide ports, so the netlist named the links link[0..4][0..47]. Synthesis now maps register
-  arrays one word an entry (commit 20f7b49), and the rtl check passes on run r029's synthesized netlist (six of the
-  allocator's compare points rest on 20,000 random cycles, not a proof); no routed top carries that netlist yet.
 - The top is over its cell ceiling: 79,592 cells at synthesis against 48,000 (run r026). Staging (40 entries of 271
   bits) and the response crossbar are about three quarters of it. A change that would keep segment data in the
   banks' SRAMs was reviewed and not adopted: it needs five fixes, three in the bank, and saves only 11,000 to
   15,000 cells.
 - Ingress does not accept interleaved headers. The interface requires each header in one piece; the protocol model's
   interleaved case (`tests/cases/murphi_pool_exhaustion_interleaved.case`) stalls the RTL and is not in the cases run.
-- The top's clock tree (runs r038 and r039): the banks' branch is a hand-built H-tree whose long trunk wires, on the global
-  route, make its pair buffers the slowest part of it (121 ps in a BUFx16f); the tree builder refused to build it
-  (CTS-0065). The branch was timed on the placement estimate and again on the global route; it has not yet been read
-  on a routed top. The clock gates' subtrees still spread the gated registers by about 90 ps at SS.
+- The top's clock tree: the clock gates' subtrees are routed 120 to 220 ps later than the tree stage's estimate of
+  their wires (M5 values), the ungated registers 42 ps later (run r044's probes on run r043's tree); most of it is there
+  at global route already, where their nets detour around the crowded east-west layers at the spine's north edge.
+  The tree is balanced on the estimate, so the routed skew stays. With every register's clock taken to one arrival,
+  the global route's failing paths would still read -118.9 ps, in the crossbar's paths into the port output registers
+  and the request buses into the banks.
 - The four-state simulation runs on a synthesized netlist, because Icarus cannot elaborate the RTL.
 
 ## Using the repository
@@ -225,6 +184,7 @@ project's sign-off tool. `make model` also needs Debian's `rumur` package.
 | `make bank-cts bank-grt bank-route bank-final bank-eco bank-gds bank-views` | The bank's later stages, each from the database that the one before saved |
 | `make top-cts top-grt top-route top-final top-gds` | The top's later stages |
 | `make top-regrid REGRID_STAGE=5_1_grt` | The top's power grid rebuilt on a placed database after a grid change |
+| `make top-pdn-cleanup PDN_CLEANUP_STAGE=6_final` | The grid's V7 arrays that lie inside others removed from a routed top built before that step, then `make top-gds` (on `5_route`, then `make top-final`) |
 | `make fourstate`, `make scan-shift-bank`, `make phys-checks` | The project's own checks |
 
 Run records and the table of runs are in `runs/`.
