@@ -146,6 +146,28 @@ the new GDS passes (the same 216 windows; the pending drc row is removed), and `
 checks. A top built from its floorplan now gets the clean grid: ``make top-floorplan`` at this commit
 (``build/hcs_top_fp``) logged the removal of the same 36 arrays after ``pdngen``.
 
+Flat timing
+-----------
+
+``make flat-timing`` on run r043's routed top (``build/hcs_top_xb``, the sign-off's extraction of
+``--only routing,timing``) with the signed-off bank of run r042 and its sign-off extraction, both netlists flat
+(``build/checks_phys_r043``):
+
+=====================================  ============================================
+Mode and corner                        worst setup / worst hold
+=====================================  ============================================
+func, SS                               -380.1 ps / -151.9 ps
+func, FF                               +25.8 ps / -162.1 ps
+shift, SS                              +451.4 ps / -10.6 ps (scan_in[104] into the APB bridge)
+shift, FF                              +650.7 ps / -19.8 ps (the packer's fill register)
+=====================================  ============================================
+
+Every bank boundary is over its budget in func at both corners (at SS, inputs up to 892.2 ps against 518 and
+outputs up to 886.8 ps against 565, output hold down to -202.7 ps), and the banks' scan inputs exceed their
+5,000 ps budget in shift (by up to 117.4 ps at SS); the bank alone passes at each corner and mode. The flat worst setup path is
+the sign-off's on the bank's views (port front 5's ``rq_data[46]``), here into bank 4's queue register: -380.1 ps
+against -341.3 ps.
+
 The top's first ECO round
 -------------------------
 
@@ -179,5 +201,5 @@ Not run
 -------
 
 The top's ECO past its incremental global route, so no ECO'd top was routed, finished or signed off; a second ECO
-round; ``ir``, ``power`` and the function checks on run r043's top; flat timing and the hand-off on it; a whole
+round; ``ir``, ``power`` and the function checks on run r043's top; the hand-off on it; a whole
 sign-off run of the top. The bank of this rebuild was not given views or a hand-off, and was not recorded.

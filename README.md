@@ -72,7 +72,7 @@ figures from the run named in each row (`runs/index.rst` gives each run's commit
 | Top DRC and LVS | clean | clean: LVS, and DRC on the deck's 216 sampled windows of 1,078 once 36 V7 arrays inside others were removed (`make top-pdn-cleanup`) | sign-off --only drc and --only drc,lvs on the routed r043 top (run r044) |
 | Top IR drop, bump-fed | at most 2.5% | 5.81% VDD, 6.37% VSS (missed) | sign-off of r026d at 8c5c044 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL | r026d at 8c5c044 |
-| Flat timing across both levels | bank budgets met, setup and hold at SS and FF | func: setup -556.8 ps and hold -41.0 ps at SS, setup -176.2 ps and hold -73.1 ps at FF; shift: hold +10.1 ps at SS, -17.2 ps at FF; every bank boundary over budget in func (missed) | own script on the routed r042 top and bank |
+| Flat timing across both levels | bank budgets met, setup and hold at SS and FF | func: setup -380.1 ps and hold -151.9 ps at SS, setup +25.8 ps and hold -162.1 ps at FF; shift: hold -10.6 ps at SS, -19.8 ps at FF; every bank boundary over budget in func (missed) | own script on the routed r043 top and the r042 bank (run r044) |
 | Utilization, both levels | 53% of final cells | 52.7% with the routed top and bank | own script, r026d |
 | Channels between banks | at most 12 um | 11.74 to 11.88 um | own script, r026d |
 | SLVT share | at most 28% | 6.0% over both levels | own script, r026d and the rebuilt bank |
@@ -142,13 +142,12 @@ Open, each in `signoff/pending` with its figure:
   The worst setup and hold paths both end on port front 5's registers behind its `out_clk` gate, clocked at 762.6 ps
   at SS against a mean of 561.6 ps. No ECO round has finished on a routed top: the first, on this route, spent over
   three hours in its incremental global route of 20,071 changed nets.
-- Flat timing across both levels (own script, `make flat-timing`) on the routed top and the signed-off bank of run
-  r042, with the sign-off's extractions, setup and hold at SS and FF in each mode: func at SS reads setup -556.8 ps
-  (the ingress writer into bank 3's ingress parity register, 174 ps worse than the top's sign-off on the bank's
-  views) and hold -41.0 ps; func at FF setup -176.2 ps and hold -73.1 ps; shift reads hold +10.1 ps at SS and
-  -17.2 ps at FF. Every bank boundary is over its budget in func at both corners (hold into bank 6 at FF -38.4 ps);
-  the bank alone passes at each corner and mode. The top's registers are clocked at 119.4 to 726.2 ps (mean 625.7)
-  against the banks' 635.6 to 756.4 ps at SS.
+- Flat timing across both levels (own script, `make flat-timing`) on run r043's routed top and the signed-off bank of
+  run r042, with the sign-off's extractions, setup and hold at SS and FF in each mode (run r044): func at SS reads
+  setup -380.1 ps (port front 5 into bank 4's queue) and hold -151.9 ps; func at FF setup +25.8 ps and hold
+  -162.1 ps (`cp5_req_data[7]` into port front 5); shift reads hold -10.6 ps at SS and -19.8 ps at FF. Every bank
+  boundary is over its budget in func at both corners (inputs up to 892.2 ps at SS against 518), and the banks' scan
+  inputs over theirs in shift; the bank alone passes at each corner and mode.
 - IR drop with the bump feed points: 5.81% on VDD and 6.37% on VSS against 2.5%, worst inside banks 2 and 4 (the
   bank alone drops 0.38%). The analysis draws 467 mW over the 0.101 mm2 die, 4.6 W/mm2, for which the grid was not
   sized. The M8 and M9 straps now stand at 5.4 um a rail instead of 10.8 (commit 20f7b49); no routed top has been
