@@ -2,8 +2,7 @@
 # make bank-eco and make top-eco run it once per round, from the level's 5_route.odb and the last
 # finish's extraction (6_final.spef); the level's configuration gives the SDC (BANK_SDC), the
 # margins and the scale of the estimated wires (ECO_WIRE_R_SCALE, ECO_WIRE_C_SCALE). Its figures
-# below come from the bank; on the top its first round (run r044) did not get past its incremental
-# global route of 20,071 nets in over three and a half hours.
+# below come from the bank unless a run is named.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -74,8 +73,10 @@ foreach inst [$block getInsts] {
 # Start the incremental global route ahead of every edit
 # In run r028 eight clock splits came before the incremental route started, and the ECO ended with
 # unrouted nets. Started first, the incremental route sees every net that the edits create.
+# The router takes its overflow iterations and verbosity here, where the incremental route is set up,
+# not at its end (ECO_GRT_ITERATIONS; below).
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -congestion_iterations $::env(ECO_GRT_ITERATIONS) -verbose
 
 # Give the slow sinks of a clock net a driver of their own, at the same level of the tree
 # Sign-off limits a clock pin's slew to 60 ps at TT. The leaf whose five far sinks read 64.5 ps
@@ -404,6 +405,18 @@ estimate_parasitics -placement
 read_unchanged_spef
 report_eco_slack estimated
 
+# Read the extraction again for the unchanged nets, over a new estimate of every net
+# Each repair re-estimates the nets that it visits, and keeps a list of nets to estimate when it
+# next starts; read over the old estimate alone, the extraction was then overwritten as the next
+# repair began. On run r043's routed top (run r045), with the extraction read again without a new
+# estimate, the first hold repair of the first round began at -152.3 ps and ended at -7.2 ps at FF
+# by its own figures, and the extraction read again gave -84.0 ps; with the new estimate first, and
+# a reading between the setup and hold repairs, it gave -72.8 ps.
+proc reestimate_and_read_spef {} {
+  estimate_parasitics -placement
+  read_unchanged_spef
+}
+
 # Repair slew and capacitance, setup, then hold without losing setup; then setup and hold again
 # After run r028's ECO, sign-off found 29 pins over the slew limit at SS (worst 0.474 ns against
 # 0.32, at a hold buffer's input), which nothing after the tree had repaired.
@@ -435,11 +448,14 @@ foreach pass {1 2} {
   # Buffer removal merges two nets, and the incremental global route could not merge their routes
   # in run r034's first round (GRT-0703, no segment at the pin position), so it is left out.
   eco_setup_repair [expr {$pass == 1}]
+  report_eco_slack "setup$pass"
+  reestimate_and_read_spef
+  report_eco_slack "sreread$pass"
   # Hold repair keeps the setup margin: in run r034's second round's first try, with -setup_margin
   # 0, it took setup from +11.0 to +1.3 ps, which left nothing for the routed wires.
   repair_timing -hold -hold_margin 5 -setup_margin $eco_setup_margin -verbose
   report_eco_slack "pass$pass"
-  read_unchanged_spef
+  reestimate_and_read_spef
   report_eco_slack "reread$pass"
 }
 # Legalize only the new and resized cells
@@ -514,54 +530,22 @@ if {[lsearch -exact $route_args -resistance_aware] >= 0} {
     lappend eco_route_options -critical_nets_percentage [lindex $route_args [expr {$index + 1}]]
   }
 }
-global_route -end_incremental -allow_congestion {*}$eco_route_options
-# The router can stop with DRT-1231 (a pin without an access point) on a net that no edit touched,
-# as in the second round of run r033 (a scan-enable pin beside moved cells). The nets that it names
-# are added to the access list, and the make recipe runs the ECO again in a new session, which
-# destroys their wires with the changed nets' before routing. Routed again in the same session
-# instead, run r033's second round ended with 545 violations that sixty iterations did not clear.
-set drt_log $::env(LOG_DIR)/5_4_eco_drt.log
-if {[catch {tee -file $drt_log [list detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error "eco: detailed route failed: $message"
-  }
-  set stream [open $drt_log]
-  set text [read $stream]
-  close $stream
-  set named {}
-  foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      set pin_name [string map {\\ ""} $pin_name]
-      set split [string last / $pin_name]
-      set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: no instance for the pin $pin_name that the router names"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    if {$net ne "NULL"} {
-      lappend named [$net getName]
-    }
-  }
-  if {[llength $named] == 0} {
-    error "eco: the router stopped on DRT-1231 and named no net"
-  }
-  set stream [open $access_list a]
-  puts $stream [join $named \n]
-  close $stream
-  error "eco: the router stopped on DRT-1231; [llength $named] nets added to $access_list, for a new session"
+# The overflow iterations are the level's (ECO_GRT_ITERATIONS, given where the route starts, above).
+# The router takes every routed wire as an obstruction, so the changed nets see far less room than
+# in the stage's own global route; on the top, where run r043's route left no overflow after 8 of 30
+# iterations, the end of the incremental route of the first round's 20,071 nets had not finished
+# after over three and a half hours with the default of 50 (run r044), and a second try spent its
+# time in the overflow iterations' maze routing (run r045). The overflow left is the detailed
+# router's to clear.
+global_route -end_incremental -allow_congestion -verbose {*}$eco_route_options
+# The database with the ECO's guides is kept, and a level whose detailed route needs the memory
+# that this session holds (ECO_ROUTE_IN_SESSION = 0) routes it in a session of its own
+# (eco_route.tcl). On run r043's routed top, the detailed route in this session was stopped by the
+# machine at 42 GB in its first iteration, with 7 threads (run r045); the session held about 9 GB
+# before it started.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_grt.sdc
+if {$::env(ECO_ROUTE_IN_SESSION)} {
+  set eco_in_session 1
+  source [file dirname [info script]]/eco_route.tcl
 }
-if {![design_is_routed]} {
-  design_is_routed -verbose
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
-  error "eco: the design has unrouted nets (database in 5_4_eco_unrouted.odb)"
-}
-
-# Fill and connect the supplies again
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -96,6 +96,11 @@ export CAP_MARGIN = 20
 # scaled to the bank's extraction (run r037: eco.tcl says how they were found).
 export ECO_WIRE_R_SCALE = 1.5
 export ECO_WIRE_C_SCALE = 1.3
+# The incremental global route keeps the router's default of 50 overflow iterations, with which
+# the bank's rounds have routed.
+export ECO_GRT_ITERATIONS = 50
+# The ECO routes its nets in its own session.
+export ECO_ROUTE_IN_SESSION = 1
 
 # Final report
 export POST_FINAL_REPORT_TCL = $(BANK_FLOW)/common/final_report.tcl

@@ -90,7 +90,14 @@ export TOP_BANK_STRAP_OFFSET = 2.0
 # before routing.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M4
+# Clock nets route on M5 to M7, the layers whose values the tree's estimate takes. On run r043's tree
+# the gated subtrees detoured on M2 to M4 around the spine's crowded north edge (run r044); routed
+# globally from the same tree with clock nets on M5 to M7 (run r045), the latest register's clock
+# came at 650.8 ps against 727.0 at SS and port front 5's out_clk registers at 563.0 against
+# 646.3 ps, worst setup at SS read -100.2 against -133.7 ps (TNS -22.0 against -14.1 ns, 743
+# against 597 endpoints) and hold at FF -87.8 against -130.5 ps, with no overflow either way. No
+# detailed route has been made with it yet.
+export MIN_CLK_ROUTING_LAYER = M5
 export FASTROUTE_TCL = $(TOP_FLOW)/hcs_top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/hcs_top/global_route.tcl
 
@@ -179,6 +186,11 @@ export TOP_GRT_WIRE_C_SCALE = 1.2
 # estimate at these values read setup -293.7 ps at SS against -382.7 ps extracted (run r043).
 export ECO_WIRE_R_SCALE = 1.5
 export ECO_WIRE_C_SCALE = 1.3
+# The incremental global route of the ECO's nets stops after 5 overflow iterations (eco.tcl says
+# why).
+export ECO_GRT_ITERATIONS = 5
+# The ECO routes its nets in a session of its own (eco.tcl says why).
+export ECO_ROUTE_IN_SESSION = 0
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -44,7 +44,7 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' BANK_VIEWS=$(TOP_VIEWS)
 
 .PHONY: top-views top-synth top-floorplan top-place top-timing top-congestion top-early top-image check-top-floorplan \
-  top-cts top-grt top-grt-repair top-regrid top-route top-final top-eco top-gds top-power-sources clean-top
+  top-cts top-grt top-grt-repair top-regrid top-route top-final top-eco top-eco-retry top-eco-route top-gds top-power-sources clean-top
 
 top-views: $(TOP_VIEWS)/hcs_bank_slow.lib $(TOP_VIEWS)/hcs_bank_fast.lib $(TOP_VIEWS)/hcs_bank_typ.lib
 
@@ -98,8 +98,24 @@ top-final:
 
 # Timing ECO on the routed top (the bank's ECO script and recipe; run r044's round did not get past its
 # incremental global route)
+# The top routes the ECO's nets in a session of its own (ECO_ROUTE_IN_SESSION = 0, eco.tcl says
+# why). A router stop on a pin without access (DRT-1231) leaves the nets that it names on the access
+# list, and make top-eco-retry runs the ECO again from the route before it, with their wires destroyed.
 top-eco:
-	$(call eco_round,$(TOP_ORFS),$(TOP_RESULTS))
+	rm -f $(TOP_RESULTS)/5_4_eco_access_nets.txt
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(MAKE) --no-print-directory top-eco-route
+
+top-eco-retry:
+	cp $(TOP_RESULTS)/5_route_before_eco.odb $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_retry
+	$(MAKE) --no-print-directory top-eco-route
+
+# The ECO's detailed route from the guides that its session saved, then the final stage;
+# TOP_THREADS sets the router's threads and so its memory
+top-eco-route:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	$(TOP_ORFS) do-finish
 
 top-gds:
 	$(TOP_ORFS) do-gds
