@@ -19,8 +19,8 @@ picture after its ECO rounds is `runs/images/bank_route_r042.png`, run r042).
 The design is **not signed off**: the bank partition is, the top level is not.
 
 **Bank partition** (`hcs_bank`, 96.12 x 63.72 um at 0.65 target density). Rebuilt from a clean checkout with the
-committed flow (run r044: route, then ECO rounds with the committed ECO script until the flow's final report meets
-timing, which took two), it gives **SIGNOFF PASS** in a whole run: setup +8.8 ps at SS, hold +5.3 ps at FF,
+flow of commit 5ef3f26 (run r044: route, then ECO rounds with that commit's ECO script until the flow's final report
+meets timing, which took two), it gives **SIGNOFF PASS** in a whole run: setup +8.8 ps at SS, hold +5.3 ps at FF,
 port-register skew 37.5 ps against 47.05, clock slew 47.6 ps against 60, IR drop 0.381%, DRC and LVS clean, 28
 checks pass (`runs/r044_top_signoff_clock_read.rst`). The top was built and signed off on the views of the bank of
 run r042, the same route given three ECO rounds with earlier versions of the script, which also gives SIGNOFF PASS
@@ -40,8 +40,13 @@ clock gates' subtrees are routed 120 to 220 ps later than the tree stage's estim
 registers 42 ps), most of it already at global route, because their nets detour around the crowded east-west
 layers at the spine's north edge; and with every register's clock taken to one arrival, the global route's failing
 paths would still read -118.9 ps, in the crossbar's paths into the port output registers and the request buses into
-the banks. No ECO round has finished on a routed top. The top's last whole `signoff` run is run r026d's (commit
-8c5c044), SIGNOFF FAIL. The top is also far over its cell ceiling (79,592 cells against 48,000). The open items are
+the banks. Routed globally from the same tree with clock nets on M5 to M7, the layers whose values the tree's
+estimate takes, the latest clock came 76 ps earlier and the worst setup and hold paths 33 and 43 ps better, with more
+endpoints failing setup (run r045); the flow now does so (commit d4bb83c), not yet detail-routed. No ECO round has
+finished on a routed top: run r045's reached its detailed route once its incremental global route was bounded (under
+five minutes, against hours), but that route read 542,830 violations at 30% of its first iteration and was stopped.
+IR drop with feed points written for run r043's grid reads 3.69% and 3.80% against 2.5% (run r045). The top's last
+whole `signoff` run is run r026d's (commit 8c5c044), SIGNOFF FAIL. The top is also far over its cell ceiling (79,592 cells against 48,000). The open items are
 listed below, and each open sign-off check is in `signoff/pending` with its figure.
 
 Testbench figures come from commit 65b19f1 (the testbench and coverage passed again at commit 6b2191d); layout
@@ -60,7 +65,7 @@ figures from the run named in each row (`runs/index.rst` gives each run's commit
 | Mutants caught, bank level | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | bank sign-off, r044 (commit 5ef3f26) |
 | Bank cells (synthesis) | at most 63,000 | 14,099 | r007, rebuilt in r020 |
 | Top cells (synthesis) | at most 48,000 | 79,592 (missed) | r026 (commit 5bb284d) |
-| Bank sign-off, clean rebuild with the committed flow | SIGNOFF PASS | SIGNOFF PASS: setup +8.8 ps at SS, hold +5.3 ps at FF, port skew 37.5 ps, clock slew 47.6 ps, IR drop 0.381%, DRC and LVS clean, 28 checks pass | r044 (commit 5ef3f26): route and two ECO rounds |
+| Bank sign-off, clean rebuild with the flow of commit 5ef3f26 | SIGNOFF PASS | SIGNOFF PASS: setup +8.8 ps at SS, hold +5.3 ps at FF, port skew 37.5 ps, clock slew 47.6 ps, IR drop 0.381%, DRC and LVS clean, 28 checks pass | r044 (commit 5ef3f26): route and two ECO rounds |
 | Bank sign-off, the views the top uses | SIGNOFF PASS | SIGNOFF PASS: setup +17.4 ps at SS, hold +5.0 ps at FF, port skew 35.1 ps, clock slew 47.7 ps, IR drop 0.381%, 27 checks pass; recorded in `runs/signoff.csv` | r042: run r041's bank after three ECO rounds with earlier versions of the ECO script |
 | Top setup slack at SS, placed | within 5% of 941 ps | -184.5 ps, TNS -28.4 ns, on the scaled estimate (missed) | r043 (commit ab92edb) |
 | Top setup slack at SS, after the clock tree | at least 0 | -82.2 ps, TNS -24.6 ns, hold +13.5 ps at FF, on the scaled estimate after the tree's repair (missed) | r043 (commit ab92edb) |
@@ -70,7 +75,7 @@ figures from the run named in each row (`runs/index.rst` gives each run's commit
 | Top global-route overflow | 0 | 0 | r043 |
 | Top detailed-route violations | 0 | 0; the sign-off's routing check passes | r043, sign-off --only routing,timing (run r044) |
 | Top DRC and LVS | clean | clean: LVS, and DRC on the deck's 216 sampled windows of 1,078 once 36 V7 arrays inside others were removed (`make top-pdn-cleanup`) | sign-off --only drc and --only drc,lvs on the routed r043 top (run r044) |
-| Top IR drop, bump-fed | at most 2.5% | 5.81% VDD, 6.37% VSS (missed) | sign-off of r026d at 8c5c044 |
+| Top IR drop, bump-fed | at most 2.5% | 3.69% VDD, 3.80% VSS, 474.9 mW (missed) | sign-off --only ir,power on the routed r043 top, feed points for its grid (run r045) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL | r026d at 8c5c044 |
 | Flat timing across both levels | bank budgets met, setup and hold at SS and FF | func: setup -380.1 ps and hold -151.9 ps at SS, setup +25.8 ps and hold -162.1 ps at FF; shift: hold -10.6 ps at SS, -19.8 ps at FF; every bank boundary over budget in func (missed) | own script on the routed r043 top and the r042 bank (run r044) |
 | Utilization, both levels | 53% of final cells | 52.7% with the routed top and bank | own script, r026d |
@@ -101,9 +106,11 @@ Closed:
   65b19f1). Placed WNS went from -194.3 ps (run r024) to -30.4 ps, the busiest cut from 3,423 to 3,081 nets, and
   global route after the tree from 11,767 (run r022d) to 936 over the overflowing gcells after ten passes (run
   r026), converging.
-- The bank partition at 0.65 target density, built from a clean checkout by the committed flow (run r044: its route
-  equal to run r041's, then two ECO rounds with the committed ECO script, which stop once the flow's final report
-  meets timing): SIGNOFF PASS in a whole run. The bank whose views the top uses (run r042, the same route after three
+- The bank partition at 0.65 target density, built from a clean checkout by the flow of commit 5ef3f26 (run r044: its
+  route equal to run r041's, then two ECO rounds with that commit's ECO script, which stop once the flow's final
+  report meets timing): SIGNOFF PASS in a whole run. The ECO script has changed since (commit d4bb83c: each reading
+  of the extraction comes over a new estimate, also between the setup and hold repairs), and the bank has not been
+  rebuilt with it. The bank whose views the top uses (run r042, the same route after three
   rounds with earlier versions of the script) also gives SIGNOFF PASS and is recorded in `runs/signoff.csv`.
 - The project's own checks: four-state simulation, scan shift simulation, flat timing across the levels, clock
   arrivals across the levels, utilization, aspect ratio and channels, SLVT share (`make signoff` runs them after the
@@ -140,18 +147,23 @@ Open, each in `signoff/pending` with its figure:
   -169.2 ps at FF at 1,162 endpoints and -150.8 ps at SS, 385 pins over the slew limit at SS (worst 582.5 ps against
   320), clock slew up to 335.1 ps at TT at 640 clock pins and port-register skew of 200.9 ps at SS (462 of 3,893 over).
   The worst setup and hold paths both end on port front 5's registers behind its `out_clk` gate, clocked at 762.6 ps
-  at SS against a mean of 561.6 ps. No ECO round has finished on a routed top: the first, on this route, spent over
-  three hours in its incremental global route of 20,071 changed nets.
+  at SS against a mean of 561.6 ps. No ECO round has finished on a routed top. Run r045's round on this route
+  repaired to setup -156.0 ps and hold -72.8 ps by the extraction read again, and its detailed route of 17,001 nets
+  from guides with an overflow of 479,129 read 542,830 violations at 30% of its first iteration, so it was stopped.
+  Its repairs time the capture clocks differently from the extraction: after each hold repair they read -7.2 ps
+  where the extraction read again gives -72.8 ps, after each setup repair -196.8 where it gives -156.0 ps; which nets
+  the repair re-estimates was not read.
 - Flat timing across both levels (own script, `make flat-timing`) on run r043's routed top and the signed-off bank of
   run r042, with the sign-off's extractions, setup and hold at SS and FF in each mode (run r044): func at SS reads
   setup -380.1 ps (port front 5 into bank 4's queue) and hold -151.9 ps; func at FF setup +25.8 ps and hold
   -162.1 ps (`cp5_req_data[7]` into port front 5); shift reads hold -10.6 ps at SS and -19.8 ps at FF. Every bank
   boundary is over its budget in func at both corners (inputs up to 892.2 ps at SS against 518), and the banks' scan
   inputs over theirs in shift; the bank alone passes at each corner and mode.
-- IR drop with the bump feed points: 5.81% on VDD and 6.37% on VSS against 2.5%, worst inside banks 2 and 4 (the
-  bank alone drops 0.38%). The analysis draws 467 mW over the 0.101 mm2 die, 4.6 W/mm2, for which the grid was not
-  sized. The M8 and M9 straps now stand at 5.4 um a rail instead of 10.8 (commit 20f7b49); no routed top has been
-  analysed with them yet.
+- IR drop with the bump feed points, on run r043's routed top with points written for its grid (run r045): 3.69% on
+  VDD and 3.80% on VSS against 2.5% (run r026d, before the M8 and M9 straps went to 5.4 um a rail: 5.81% and 6.37%).
+  The worst points are each bank's own node and the north half of the spine (up to 3.8%), where the south half reads
+  0.5 to 0.8%; why was not read. The analysis draws 474.9 mW over the 0.105 mm2 die, 4.5 W/mm2; the bank alone drops
+  0.38%.
 - The top is over its cell ceiling: 79,592 cells at synthesis against 48,000 (run r026). Staging (40 entries of 271
   bits) and the response crossbar are about three quarters of it. A change that would keep segment data in the
   banks' SRAMs was reviewed and not adopted: it needs five fixes, three in the bank, and saves only 11,000 to
@@ -161,7 +173,9 @@ Open, each in `signoff/pending` with its figure:
 - The top's clock tree: the clock gates' subtrees are routed 120 to 220 ps later than the tree stage's estimate of
   their wires (M5 values), the ungated registers 42 ps later (run r044's probes on run r043's tree); most of it is there
   at global route already, where their nets detour around the crowded east-west layers at the spine's north edge.
-  The tree is balanced on the estimate, so the routed skew stays. With every register's clock taken to one arrival,
+  The tree is balanced on the estimate, so the routed skew stays. Clock nets on M5 to M7 (commit d4bb83c) took the
+  latest clock at global route from 727.0 to 650.8 ps on the same tree (run r045); no detailed route has used them
+  yet. With every register's clock taken to one arrival,
   the global route's failing paths would still read -118.9 ps, in the crossbar's paths into the port output registers
   and the request buses into the banks.
 - The four-state simulation runs on a synthesized netlist, because Icarus cannot elaborate the RTL.
@@ -182,6 +196,8 @@ project's sign-off tool. `make model` also needs Debian's `rumur` package.
 | `make bank-place`, `make top-place` | Each level through global placement |
 | `make bank-cts bank-grt bank-route bank-final bank-eco bank-gds bank-views` | The bank's later stages, each from the database that the one before saved |
 | `make top-cts top-grt top-route top-final top-gds` | The top's later stages |
+| `make top-eco` | A timing ECO round on the routed top: repair on the extraction, global route of the changed nets (`5_4_eco_grt.odb`), then their detailed route in a session of its own (`make top-eco-route`) and the final stage |
+| `make top-power-sources` | The bump feed points for the drop analysis, written into the top's sign-off configuration from its final database |
 | `make top-regrid REGRID_STAGE=5_1_grt` | The top's power grid rebuilt on a placed database after a grid change |
 | `make top-pdn-cleanup PDN_CLEANUP_STAGE=6_final` | The grid's V7 arrays that lie inside others removed from a routed top built before that step, then `make top-gds` (on `5_route`, then `make top-final`) |
 | `make fourstate`, `make scan-shift-bank`, `make phys-checks` | The project's own checks |
