@@ -45,8 +45,12 @@ estimate takes, the latest clock came 76 ps earlier and the worst setup and hold
 endpoints failing setup (run r045); the flow now does so (commit d4bb83c), not yet detail-routed. No ECO round has
 finished on a routed top: run r045's reached its detailed route once its incremental global route was bounded (under
 five minutes, against hours), but that route read 542,830 violations at 30% of its first iteration and was stopped.
-IR drop with feed points written for run r043's grid reads 3.69% and 3.80% against 2.5% (run r045). The top's last
-whole `signoff` run is run r026d's (commit 8c5c044), SIGNOFF FAIL. The top is also far over its cell ceiling (79,592 cells against 48,000). The open items are
+IR drop with feed points written for run r043's grid reads 3.69% and 3.80% against 2.5% (run r045). A new build of
+the top at commit d4bb83c (run r046, to global route) came out worse from placement on: -470.2 ps placed, -185.1 ps
+at global route (TNS -91.9 ns), its worst paths from side queue 7 to port front 7, about 214 um apart on the spine in
+both builds; with the grid's V7 cleanup the only change since run r043 that the placement sees, the top's placement
+moves far for small causes, which was not read further. The top's last whole `signoff` run is run r026d's (commit
+8c5c044), SIGNOFF FAIL. The top is also far over its cell ceiling (79,592 cells against 48,000). The open items are
 listed below, and each open sign-off check is in `signoff/pending` with its figure.
 
 Testbench figures come from commit 65b19f1 (the testbench and coverage passed again at commit 6b2191d); layout
@@ -67,12 +71,12 @@ figures from the run named in each row (`runs/index.rst` gives each run's commit
 | Top cells (synthesis) | at most 48,000 | 79,592 (missed) | r026 (commit 5bb284d) |
 | Bank sign-off, clean rebuild with the flow of commit 5ef3f26 | SIGNOFF PASS | SIGNOFF PASS: setup +8.8 ps at SS, hold +5.3 ps at FF, port skew 37.5 ps, clock slew 47.6 ps, IR drop 0.381%, DRC and LVS clean, 28 checks pass | r044 (commit 5ef3f26): route and two ECO rounds |
 | Bank sign-off, the views the top uses | SIGNOFF PASS | SIGNOFF PASS: setup +17.4 ps at SS, hold +5.0 ps at FF, port skew 35.1 ps, clock slew 47.7 ps, IR drop 0.381%, 27 checks pass; recorded in `runs/signoff.csv` | r042: run r041's bank after three ECO rounds with earlier versions of the ECO script |
-| Top setup slack at SS, placed | within 5% of 941 ps | -184.5 ps, TNS -28.4 ns, on the scaled estimate (missed) | r043 (commit ab92edb) |
-| Top setup slack at SS, after the clock tree | at least 0 | -82.2 ps, TNS -24.6 ns, hold +13.5 ps at FF, on the scaled estimate after the tree's repair (missed) | r043 (commit ab92edb) |
-| Top setup slack at SS, global route | at least 0 | -133.7 ps, TNS -14.1 ns at 597 endpoints (missed) | r043 (commit ab92edb) |
+| Top setup slack at SS, placed | within 5% of 941 ps | -470.2 ps, TNS -77.1 ns, on the scaled estimate (missed; run r043 at commit ab92edb: -184.5 ps) | r046 (commit d4bb83c) |
+| Top setup slack at SS, after the clock tree | at least 0 | -249.5 ps, TNS -185.8 ns, hold +5.9 ps at FF, on the scaled estimate after the tree's repair (missed; run r043: -82.2 ps) | r046 (commit d4bb83c) |
+| Top setup slack at SS, global route | at least 0 | -185.1 ps, TNS -91.9 ns at 1,625 endpoints, hold -43.6 ps at FF (missed; run r043: -133.7 ps at 597) | r046 (commit d4bb83c) |
 | Top slack, extracted | at least 0 | setup -341.3 ps at SS (3,009 endpoints, -202.1 ns), output setup -85.8 ps, hold -169.2 ps at FF (1,162 endpoints) and -150.8 ps at SS; 385 pins over the slew limit at SS; no ECO (missed) | sign-off --only routing,timing on the routed r043 top (commit ab92edb), bank views of r042 (run r044) |
 | Top clocks | clock slew at most 60 ps at TT, port-register skew at most 47.05 ps | 335.1 ps at 640 of 24,168 clock pins; 200.9 ps at SS, 462 of 3,893 port registers over (missed) | the same sign-off (run r044) |
-| Top global-route overflow | 0 | 0 | r043 |
+| Top global-route overflow | 0 | 0 | r043, r046 |
 | Top detailed-route violations | 0 | 0; the sign-off's routing check passes | r043, sign-off --only routing,timing (run r044) |
 | Top DRC and LVS | clean | clean: LVS, and DRC on the deck's 216 sampled windows of 1,078 once 36 V7 arrays inside others were removed (`make top-pdn-cleanup`) | sign-off --only drc and --only drc,lvs on the routed r043 top (run r044) |
 | Top IR drop, bump-fed | at most 2.5% | 3.69% VDD, 3.80% VSS, 474.9 mW (missed) | sign-off --only ir,power on the routed r043 top, feed points for its grid (run r045) |
@@ -178,6 +182,10 @@ Open, each in `signoff/pending` with its figure:
   yet. With every register's clock taken to one arrival,
   the global route's failing paths would still read -118.9 ps, in the crossbar's paths into the port output registers
   and the request buses into the banks.
+- The top's placement at the current commit (run r046) is worse than run r043's (-470.2 against -184.5 ps placed),
+  though the clock layers do not reach the placer (a second build with them as before gave the same placement) and
+  the grid's V7 cleanup is the only change since that it sees. In both builds side queue 7 stands about 214 um from
+  port front 7 along the spine, and that path is the worst.
 - The four-state simulation runs on a synthesized netlist, because Icarus cannot elaborate the RTL.
 
 ## Using the repository
