@@ -27,9 +27,13 @@ placed database), side queue 7 stands at x 186 um in both builds while port fron
 crosses about 214 um of the spine in both; in run r046 port front 7's cells spread further north (y 166.1 um, sd
 28.0, against 153.0 and 14.4). A second build at the same commit with the clock nets left on M4 to M7 for the
 floorplan and placement (stopped after placement) gave the same placement to the figure (-470.2 ps, TNS -77.1 ns):
-the clock layers do not reach the placer, and the difference from run r043 comes from the other changes since
-commit ab92edb, of which the grid's V7 cleanup is the only one that the placement sees. That the placement moves
-this far for 36 V7 arrays was not read further.
+the clock layers do not reach the placer, and the placer gives the same result twice. Against run r043, the
+synthesized netlists are the same byte for byte, and the floorplans (``2_floorplan.odb``) and the placements before
+the global placer's run have the same die, banks, pins, rows, cells and blockages; they differ only in 36 VDD vias,
+the V7 arrays that the grid's cleanup removes (31,405 against 31,441 VDD via shapes). The routability-driven global
+placer routes with the grid's shapes as obstructions, so these change its route on M7 in a few gcells; that this
+is enough to move the placement this far is inferred from that, not traced through the placer's iterations (run
+r043's placer reverted to an earlier snapshot on divergence, run r046's did not).
 
 Clock nets on M5 to M7 gave run r043's tree an earlier latest clock (run r045); on this build's own tree the latest
 register is clocked as late as run r043's (726.0 ps) and the whole tree about 40 ps later.
