@@ -96,8 +96,8 @@ top-route:
 top-final:
 	$(TOP_ORFS) do-finish
 
-# Timing ECO on the routed top (the bank's ECO script and recipe; run r044's round did not get past its
-# incremental global route)
+# Timing ECO on the routed top, with the bank's ECO script; no round has yet given a routed top (run
+# r045's detailed route of its changed nets did not converge)
 # The top routes the ECO's nets in a session of its own (ECO_ROUTE_IN_SESSION = 0, eco.tcl says
 # why). A router stop on a pin without access (DRT-1231) leaves the nets that it names on the access
 # list, and make top-eco-retry runs the ECO again from the route before it, with their wires destroyed.
