@@ -7,10 +7,10 @@ OPENROAD_EXE ?= openroad
 # Every level from a clean checkout to GDS and the hand-off views
 .DEFAULT_GOAL := all
 
-# One timing ECO round on a level's routed database ($(1): the level's flow command, $(2): its
-# results), then the final stage again
-# A round whose router stops on a pin without access (DRT-1231) is run again in a new session, with
-# the nets that the router named on its access list (eco.tcl says why), up to twice.
+# One timing ECO round on a level's routed database, then the final stage again
+# $(1) is the level's flow command and $(2) its results. A round whose router stops on a pin without
+# access (DRT-1231) runs again in a new session, with the nets that the router named on its access
+# list (eco_route.tcl says why), up to twice.
 define eco_round
 	rm -f $(2)/5_4_eco_access_nets.txt
 	$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || \
@@ -74,12 +74,8 @@ bank-final:
 bank-eco:
 	$(call eco_round,$(BANK_ORFS),$(BANK_RESULTS))
 
-# ECO rounds until the final report meets setup at SS and hold at FF, at most six
-# Each round's rerouting leaves misses that only the next extraction shows. Run r040's rebuilt bank
-# read -139.2 ps at SS routed, -71.5 and -80.7 ps after its first two rounds, and +7.9 ps (hold
-# +4.0 ps at FF) after its third, the first with the split of repeater nets by their loads' slew
-# (SIGNOFF PASS); run r037's bank took six. A clean rebuild runs every round with the script as it
-# now stands, which has not been done.
+# Run ECO rounds until the final report meets setup at SS and hold at FF, at most six
+# Each round's rerouting leaves misses that only the next extraction shows.
 bank-eco-rounds:
 	for round in 1 2 3 4 5 6; do \
 	  $(MAKE) --no-print-directory bank-eco || exit 1; \

@@ -1,16 +1,10 @@
-# Timing ECO on a level's routed database
-# make bank-eco and make top-eco run it once per round, from the level's 5_route.odb and the last
-# finish's extraction (6_final.spef); the level's configuration gives the SDC (BANK_SDC), the
-# margins and the scale of the estimated wires (ECO_WIRE_R_SCALE, ECO_WIRE_C_SCALE). Its figures
-# below come from the bank unless a run is named.
+# Timing ECO on a routed level
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_before_eco.odb
 
-# Time against the extracted wires of the last finish
-# Nothing repairs after detailed routing in the stock flow, and the routed wires into the
-# register files' write pins cost up to 70 ps against global route (run r007).
+# Time against the last finish's extraction
 set ::clock_tree_built 1
 source $::env(BANK_SDC)
 foreach corner {slow fast} {
@@ -23,19 +17,11 @@ proc report_eco_slack {stage} {
 }
 report_eco_slack before
 
-# The setup margin stands for what the estimate misses. In run r034's second round the ECO read
-# +11.0 ps against a margin of 10, and the extraction after it -28.0 ps: the worst path's hold cell,
-# whose driver the repair had swapped to SLVT (so its net was estimated), drives 12.4 fF of routed
-# wire to a buffer 7 um away, among the pins on the bank's edge; the next paths, from a queue's head
-# to the register files' write data, read 30 ps worse than in the ECO. Run r034's third round, at
-# 40 ps, read +40.1 ps in the ECO and -26.7 ps extracted; run r037's fourth round, which read the
-# extraction again after each pass, +10.0 ps after the second and -31.4 ps extracted, with the
-# estimate at the platform's values. With the estimate scaled (below), its fifth round, at 25 ps,
-# read +28.9 ps in the ECO, unchanged by the extraction read after each pass, and -11.5 ps
-# extracted after the route of its 240 changed nets: the margin is 40 ps again.
+# The setup margin covers the routed wires of the changed nets, which the ECO times by their
+# estimate and the next extraction reads slower.
 set eco_setup_margin 40
 
-# Note each net's pins before the repair
+# Record each net's pins before the repair
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -62,7 +48,8 @@ foreach net [$block getNets] {
     dict set before_names [$net getName] [net_pin_names $net]
   }
 }
-# and each placed cell's master and place
+
+# Record each placed cell's master and location
 set placed_before [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -70,22 +57,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Start the incremental global route ahead of every edit
-# In run r028 eight clock splits came before the incremental route started, and the ECO ended with
-# unrouted nets. Started first, the incremental route sees every net that the edits create.
-# The router takes its overflow iterations and verbosity here, where the incremental route is set up,
-# not at its end (ECO_GRT_ITERATIONS; below).
+# Start the incremental global route
+# It starts ahead of every edit, so that it sees every net that the edits create. The router takes
+# its overflow iterations here, where the incremental route is set up, and not at its end.
 remove_fillers
 global_route -start_incremental -congestion_iterations $::env(ECO_GRT_ITERATIONS) -verbose
 
-# Give the slow sinks of a clock net a driver of their own, at the same level of the tree
-# Sign-off limits a clock pin's slew to 60 ps at TT. The leaf whose five far sinks read 64.5 ps
-# there read 78.5 ps at SS (run r007), so sinks above 65 ps at SS are moved to a clone of their
-# net's driver, placed among them and fed from the driver's own input. In run r031 such sinks got
-# a buffer of their own below the driver instead, and that extra stage clocked their port
-# registers up to 75 ps after the rest, over the sign-off port-skew limit. A larger driver alone
-# does not serve: the worst sinks of this bank sit 45 um from their driver and stayed at 159 ps
-# with it. A clock gate is upsized instead, since a clone would need its enable too.
+# Clock pins over the slew limit
+# The slow sinks of a clock net move to a clone of the net's driver, placed among them and fed from
+# the driver's input, so that they stay at the same level of the tree. A buffer below the driver
+# would clock port registers late against the port-skew limit. A clock gate is upsized instead,
+# since a clone would need its enable too. The limit at SS (65 ps) leaves a margin under sign-off's
+# 60 ps at TT, which reads about 73 ps at SS.
 set clock_slew_limit 65.0
 set clock_upsize {
   ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
@@ -103,8 +86,9 @@ proc worst_clock_pin_slew {} {
   }
   return [format "%.1f ps at %s" $worst $worst_pin]
 }
-# A clone of a driving cell, fed from the driver's input net, placed at the centre of the loads
-# that it takes over (the legalization below finds its site)
+
+# Clone a driver at the centre of the loads that it takes over
+# The legalization below finds the clone's site.
 proc unique_name {prefix} {
   global block
   set index 0
@@ -148,12 +132,10 @@ foreach pin [get_pins -hierarchical */CLK] {
     dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
   }
 }
-# A clock buffer whose input sees more than 100 ps of slew at SS is moved the same way, with the
-# other slow loads of its net. After run r041's second round, clkbuf_2_0_0_clk_regs (BUFx12 at
-# 45.1, 32.9 um) drove six leaf buffers 28 to 40 um to its west over 123 um of wire; their inputs
-# saw 121 to 131 ps, the registers on those leaves were clocked at 307 to 317 ps at SS against 257
-# to 288 ps on the other leaves of the register tree (a probe, not committed), and the ingress
-# registers among them were over the sign-off port-skew limit (55.7 ps against 47.05).
+
+# Move clock buffers with a slow input the same way
+# A leaf buffer far from its driver delays every register on its leaf, which breaks the port-skew
+# limit at the bank's port registers.
 set clock_buffer_slew_limit 100.0
 set slow_buffers 0
 foreach cell [get_cells -hierarchical *] {
@@ -212,20 +194,11 @@ dict for {net pins} $slow_sinks {
 }
 puts "eco: $cloned clock drivers cloned, $upsized clock gates upsized"
 
-# Split the loads of long repeater nets on the paths within the setup margin
-# The bank's register files take their write data through a select that fans out to all five
-# lanes, across the bank's width; the repair sizes its repeaters but does not split their loads.
-# After run r037's fifth round the worst path ran through wire6795 (BUFx24, 55 loads, 50.9 fF),
-# whose wire to the far AO222x2 took 52.4 ps. A probe on that database (not committed) gave each
-# buffer that drives 32 loads or more on the 300 worst paths within 40 ps (ten nets, 41 to 72
-# loads) clones, fed from its input, for groups of at most 24 loads taken in order of x, placed at
-# each group's centre: the ECO's estimate then read +27.2 ps against -11.5 ps (hold -2.9 ps, left
-# to hold repair).
-# A repeater net whose far loads see a slew over 200 ps at SS in the extraction is split in two
-# halves by x, whatever its load count: after run r040's second round the worst path (-80.7 ps)
-# ran from the input port er_index[2] through place3311 (BUFx6f, 12 loads, 42.4 fF), whose own
-# output slew was 24.1 ps and whose loads saw 351 to 363 ps (118 ps of wire to _21743_/B), over
-# the 320 ps limit; two rounds of repair left that net as it was.
+# Split long repeater nets
+# The repair sizes repeaters but does not split their loads. A buffer with 32 loads or more on the
+# 300 worst paths within the setup margin gets clones for groups of at most 24 loads, taken in
+# order of x. A buffer whose far loads see over 200 ps of slew at SS is split in two by x, whatever
+# its load count, since the repair leaves such nets as they are.
 set split_fanout 32
 set split_group 24
 set split_slew 200.0
@@ -303,13 +276,10 @@ foreach pin_name [dict keys $split_nets] {
 puts "eco: [dict size $split_nets] repeater nets split, $clones clones"
 global_connect
 
-# Read the extracted wires again for every net whose pins the repair left as they were
-# The resizer estimates anew each net of a cell that it resizes. In run r034's third round the ECO
-# read +40.1 ps and the extraction after it -26.7 ps: the worst path's repeater had been swapped
-# from BUFx6f to BUFx8, and its 49-load net, 51.4 fF once routed, was then timed by its estimate.
-# A resized cell keeps its pins' names, so its nets' extracted wires still stand (their cells move
-# only by legalization, below). The nets whose pins changed (split by a buffer, or new) are left
-# out of the copy and keep their estimates.
+# Read the extraction again for every net whose pins are unchanged
+# The resizer estimates anew each net of a cell that it resizes, which would time a routed net by
+# its estimate. A resized cell keeps its pins' names, so the extracted wires of its nets still
+# stand. The nets whose pins changed keep their estimates.
 proc read_unchanged_spef {} {
   global block before_names
   set unchanged [dict create]
@@ -371,62 +341,40 @@ proc read_unchanged_spef {} {
     $changed nets changed or new and estimated"
 }
 
-# Time the nets that the ECO makes or changes by their placement estimate, and the rest by their
-# extracted wires
-# With the extraction alone, a net that a repair makes has no wire until the next round's
-# extraction: run r033's second round put a hold cell on a 14.7 fF wire that it timed as none, and
-# its third a 64-load repeater (-145.6 and -53.3 ps at sign-off, against +10.2 ps in the ECO's own
-# log). The estimate is made first and the extraction read over it, so the extracted wires stand
-# wherever both exist; the resizer then estimates each net that it changes again. On run r033's
-# final database, this read -53.3 ps, the extracted figure; repair_design then buffered 13 nets
-# against its slew margin (-21.4 ps after it) and repair_timing reached +10.4 ps (a probe, not
-# committed). The fillers are gone and the clock edits made by now: repair stops with EST-0104
-# (inconsistent parasitics state) on a database edited after the estimate.
-# The estimate's signal wires are scaled to what the extraction reads. On run r037's fourth round's
-# final database the estimate alone read setup +11.9 ps at SS against -31.4 ps extracted; on its
-# worst path the two long nets of the repeaters place2884 and place2883 (19 and 49 loads, 40 um
-# apart) were estimated at 36.2 and 30.0 ps of wire delay and extracted at 61.8 and 62.9, and over
-# all nets of 2 fF and more the extraction had 1.32 times the estimated capacitance. With the
-# platform's signal resistance times 1.5 and capacitance times 1.3 (the bank's configuration), the
-# estimate alone read that path at -36.6 ps and the whole bank at -49.6 ps (times 2.0 and 1.3:
-# -97.6 and -118.9 ps), so these factors err a little to the slow side on the nets that the repair
-# makes or changes.
-# Clock wires keep their own M5 estimate.
+# Estimate the changed nets and read the extraction over the rest
+# Without an estimate, a net that the ECO makes would have no wire until the next extraction. The
+# estimate comes after the clock edits, since the repair stops with EST-0104 on a database edited
+# after its estimate. Signal wires are scaled to what the level's extraction reads
+# (ECO_WIRE_R_SCALE, ECO_WIRE_C_SCALE), slightly to the slow side. Clock wires keep their own
+# estimate.
 set eco_wire_r_scale $::env(ECO_WIRE_R_SCALE)
 set eco_wire_c_scale $::env(ECO_WIRE_C_SCALE)
 puts "eco: estimated signal wires at $eco_wire_r_scale times the platform's resistance and\
   $eco_wire_c_scale times its capacitance"
-# The platform's signal values are 3.23151e-2 kohm/um and 1.73323e-1 fF/um.
+
+# Scale the platform's signal values (3.23151e-2 kohm/um and 1.73323e-1 fF/um)
 set_wire_rc -signal -resistance [expr {3.23151e-2 * $eco_wire_r_scale}] \
   -capacitance [expr {1.73323e-1 * $eco_wire_c_scale}]
-# Only the nets whose pins the edits above left as they were take their extracted wires: a split
-# net keeps its estimate (read over the whole extraction, it would carry its old wire to every load).
 estimate_parasitics -placement
 read_unchanged_spef
 report_eco_slack estimated
 
-# Read the extraction again for the unchanged nets, over a new estimate of every net
-# Each repair re-estimates the nets that it visits, and keeps a list of nets to estimate when it
-# next starts; read over the old estimate alone, the extraction was then overwritten as the next
-# repair began. On run r043's routed top (run r045), with the extraction read again without a new
-# estimate, the first hold repair of the first round began at -152.3 ps and ended at -7.2 ps at FF
-# by its own figures, and the extraction read again gave -84.0 ps; with the new estimate first, and
-# a reading between the setup and hold repairs, it gave -72.8 ps.
+# Read the extraction again over a new estimate
+# Each repair keeps a list of nets to estimate when it next starts, which overwrites the extraction
+# read over the old estimate.
 proc reestimate_and_read_spef {} {
   estimate_parasitics -placement
   read_unchanged_spef
 }
 
-# Repair slew and capacitance, setup, then hold without losing setup; then setup and hold again
-# After run r028's ECO, sign-off found 29 pins over the slew limit at SS (worst 0.474 ns against
-# 0.32, at a hold buffer's input), which nothing after the tree had repaired.
+# Repair slew and capacitance, setup, then hold, in two passes
 # The HB delay cells are freed as in the clock tree step.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-# Rebuffering reads the incremental global route, and in run r037's sixth round it stopped twice on
-# a net whose route reached fewer pins than the net has (RSZ-0074): a repeater's net 331 iterations
-# into the first setup repair, and a gate's net in the second pass's repair_design. The error comes
-# while the tree is built, before any edit, so a setup repair that stops on it goes on without
-# buffering, and the second pass sizes and swaps cells only.
+
+# Repair setup, without buffering where the route stops the rebuffering
+# Rebuffering reads the incremental global route, and stops with RSZ-0074 on a net whose route
+# reaches fewer pins than the net has. The error comes before any edit, so the repair goes on
+# without buffering.
 proc eco_setup_repair {buffering} {
   global eco_setup_margin
   set options [list -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose]
@@ -441,27 +389,28 @@ proc eco_setup_repair {buffering} {
     repair_timing {*}$options -skip_buffering
   }
 }
+
+# Buffer removal is skipped, since the incremental global route cannot merge the routes of two
+# merged nets (GRT-0703). Hold repair keeps the setup margin, so that the routed wires still meet
+# setup.
 foreach pass {1 2} {
   if {$pass == 1} {
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
   }
-  # Buffer removal merges two nets, and the incremental global route could not merge their routes
-  # in run r034's first round (GRT-0703, no segment at the pin position), so it is left out.
   eco_setup_repair [expr {$pass == 1}]
   report_eco_slack "setup$pass"
   reestimate_and_read_spef
   report_eco_slack "sreread$pass"
-  # Hold repair keeps the setup margin: in run r034's second round's first try, with -setup_margin
-  # 0, it took setup from +11.0 to +1.3 ps, which left nothing for the routed wires.
   repair_timing -hold -hold_margin 5 -setup_margin $eco_setup_margin -verbose
   report_eco_slack "pass$pass"
   reestimate_and_read_spef
   report_eco_slack "reread$pass"
 }
-# Legalize only the new and resized cells
-# In run r034's second round, legalizing 25 new hold buffers moved their neighbours by 889 um in
-# all, and 1,812 nets had to be routed again (399 in the first round). The cells that the repair
-# left as they were are locked while the new ones find their sites.
+
+# Legalize the new and resized cells
+# The cells that the repair left as they were are locked, so that their nets keep their routes.
+# Where a cell then finds no site (DPL-0036), the locked cells within 3 um of a new or resized cell
+# are freed and the legalization runs again, and after a second failure every cell is freed.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -472,7 +421,59 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $locked] unchanged cells locked for legalization"
-detailed_placement
+proc eco_legalize {} {
+  if {[catch {detailed_placement} message]} {
+    if {![string match *DPL-0036* $message]} {
+      error $message
+    }
+    puts "eco: legalization failed ($message)"
+    return 0
+  }
+  return 1
+}
+if {![eco_legalize]} {
+  set free_distance [expr {3 * $dbu}]
+  set bin_size [expr {5 * $dbu}]
+  set moving [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      set box [$inst getBBox]
+      for {set x [expr {([$box xMin] - $free_distance) / $bin_size}]} \
+          {$x <= ([$box xMax] + $free_distance) / $bin_size} {incr x} {
+        for {set y [expr {([$box yMin] - $free_distance) / $bin_size}]} \
+            {$y <= ([$box yMax] + $free_distance) / $bin_size} {incr y} {
+          dict lappend moving "$x,$y" [list [expr {[$box xMin] - $free_distance}] \
+            [expr {[$box yMin] - $free_distance}] [expr {[$box xMax] + $free_distance}] \
+            [expr {[$box yMax] + $free_distance}]]
+        }
+      }
+    }
+  }
+  set freed 0
+  foreach inst $locked {
+    set box [$inst getBBox]
+    set bin "[expr {[$box xMin] / $bin_size}],[expr {[$box yMin] / $bin_size}]"
+    if {![dict exists $moving $bin]} {
+      continue
+    }
+    foreach area [dict get $moving $bin] {
+      lassign $area x_min y_min x_max y_max
+      if {[$box xMax] >= $x_min && [$box xMin] <= $x_max && [$box yMax] >= $y_min && [$box yMin] <= $y_max} {
+        $inst setPlacementStatus PLACED
+        incr freed
+        break
+      }
+    }
+  }
+  puts "eco: $freed locked cells within 3 um of a new or resized cell freed"
+  if {![eco_legalize]} {
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    puts "eco: every cell freed"
+    detailed_placement
+  }
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -480,8 +481,9 @@ check_placement -verbose
 report_eco_slack repaired
 report_check_types -max_slew -max_capacitance -violators
 
-# Destroy the wires of every net whose pins changed or moved, and of the nets on the access list
-# (nets that the router named in an earlier session of this round, below)
+# Destroy the wires of every changed or moved net and of the access list's nets
+# The access list holds the nets that the detailed router named in an earlier session of this
+# round (eco_route.tcl).
 set access_list $::env(RESULTS_DIR)/5_4_eco_access_nets.txt
 set access_nets {}
 if {[file exists $access_list]} {
@@ -515,9 +517,8 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed nets rerouted"
 
-# Route the changed nets
-# A level whose global route is resistance-aware routes them so too (neither is since run r040;
-# config.mk of the top says why).
+# Route the changed nets globally
+# A level whose global route is resistance-aware routes them so too.
 set eco_route_options {}
 set route_args {}
 if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} {
@@ -530,19 +531,14 @@ if {[lsearch -exact $route_args -resistance_aware] >= 0} {
     lappend eco_route_options -critical_nets_percentage [lindex $route_args [expr {$index + 1}]]
   }
 }
-# The overflow iterations are the level's (ECO_GRT_ITERATIONS, given where the route starts, above).
 # The router takes every routed wire as an obstruction, so the changed nets see far less room than
-# in the stage's own global route; on the top, where run r043's route left no overflow after 8 of 30
-# iterations, the end of the incremental route of the first round's 20,071 nets had not finished
-# after over three and a half hours with the default of 50 (run r044), and a second try spent its
-# time in the overflow iterations' maze routing (run r045). The overflow left is the detailed
+# in the stage's own global route. The overflow left after ECO_GRT_ITERATIONS is the detailed
 # router's to clear.
 global_route -end_incremental -allow_congestion -verbose {*}$eco_route_options
-# The database with the ECO's guides is kept, and a level whose detailed route needs the memory
-# that this session holds (ECO_ROUTE_IN_SESSION = 0) routes it in a session of its own
-# (eco_route.tcl). On run r043's routed top, the detailed route in this session was stopped by the
-# machine at 42 GB in its first iteration, with 7 threads (run r045); the session held about 9 GB
-# before it started.
+
+# Save the guides and route the changed nets in detail
+# A level whose detailed route needs more memory than this session leaves free
+# (ECO_ROUTE_IN_SESSION = 0) routes them in a session of its own (eco_route.tcl).
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_grt.sdc
 if {$::env(ECO_ROUTE_IN_SESSION)} {

@@ -1,8 +1,6 @@
-# Detailed route of a timing ECO's changed nets, then fill and the supplies again
-# eco.tcl sources it once its global route has saved the guides (5_4_eco_grt.odb), where the level
-# routes in the ECO's session (ECO_ROUTE_IN_SESSION = 1); otherwise make top-eco runs it on its own
-# from that database, in a session whose only work is the detailed route.
+# Detailed route of a timing ECO
 
+# Load the ECO's guides when run on its own
 if {![info exists eco_in_session]} {
   source $::env(SCRIPTS_DIR)/load.tcl
   load_design 5_4_eco_grt.odb 5_4_eco_grt.sdc
@@ -10,11 +8,11 @@ if {![info exists eco_in_session]} {
   set access_list $::env(RESULTS_DIR)/5_4_eco_access_nets.txt
 }
 
-# The router can stop with DRT-1231 (a pin without an access point) on a net that no edit touched,
-# as in the second round of run r033 (a scan-enable pin beside moved cells). The nets that it names
-# are added to the access list, and the make recipe runs the ECO again in a new session, which
-# destroys their wires with the changed nets' before routing. Routed again in the same session
-# instead, run r033's second round ended with 545 violations that sixty iterations did not clear.
+# Route the changed nets
+# The router can stop with DRT-1231 (a pin without an access point) on a net that no edit touched.
+# The nets that it names go on the access list, and the make recipe runs the ECO again in a new
+# session, which destroys their wires with the changed nets' wires, since a second route in the same
+# session leaves violations that the router does not clear.
 set drt_log $::env(LOG_DIR)/5_4_eco_drt.log
 if {[catch {tee -file $drt_log [list detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]} message]} {
   if {![string match *DRT-1231* $message]} {
@@ -48,6 +46,7 @@ if {[catch {tee -file $drt_log [list detailed_route -output_drc $::env(REPORTS_D
   close $stream
   error "eco: the router stopped on DRT-1231; [llength $named] nets added to $access_list, for a new session"
 }
+# Stop on unrouted nets
 if {![design_is_routed]} {
   design_is_routed -verbose
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
