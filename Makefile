@@ -39,6 +39,7 @@ BANK_ORFS = taskset -c $(BANK_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME)
   DONT_USE_CELLS='$(BANK_DONT_USE)'
 
 .PHONY: bank-synth bank-floorplan bank-place bank-timing bank-early bank-cts bank-grt bank-route bank-final bank-eco bank-eco-rounds \
+  bank-mode-timing \
   bank-gds bank-views bank-image bank-signoff check-floorplan check-floorplan-bad clean-bank
 
 bank-synth:
@@ -74,12 +75,22 @@ bank-final:
 bank-eco:
 	$(call eco_round,$(BANK_ORFS),$(BANK_RESULTS))
 
-# Run ECO rounds until the final report meets setup at SS and hold at FF, at most six
-# Each round's rerouting leaves misses that only the next extraction shows.
+# Final timing of the routed bank in each sign-off mode, one mode per session
+bank-mode-timing:
+	for mode in func shift; do \
+	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/mode_report.tcl RUN_LOG_NAME_STEM=6_mode_report_$$mode \
+	    SIGNOFF_MODE=$$mode || exit 1; \
+	done
+
+# Run ECO rounds until both sign-off modes meet setup at SS and hold at FF, at most six
+# Each round's rerouting leaves misses that only the next extraction shows. The flow's own final
+# report also times scan_en at the functional clock, which no sign-off mode does, so the rounds
+# judge the modes instead.
 bank-eco-rounds:
 	for round in 1 2 3 4 5 6; do \
-	  $(MAKE) --no-print-directory bank-eco || exit 1; \
-	  python3 scripts/timing_met.py $(BANK_REPORTS)/6_final_timing.rpt; status=$$?; \
+	  $(MAKE) --no-print-directory bank-eco bank-mode-timing || exit 1; \
+	  python3 scripts/timing_met.py $(BANK_REPORTS)/6_final_timing_func.rpt \
+	    $(BANK_REPORTS)/6_final_timing_shift.rpt; status=$$?; \
 	  if [ $$status = 0 ]; then exit 0; elif [ $$status != 1 ]; then exit 1; fi; \
 	done; echo "bank-eco-rounds: timing not met after six rounds"; exit 1
 

@@ -18,13 +18,14 @@ picture after its ECO rounds is `runs/images/bank_route_r042.png`, run r042).
 
 The design is **not signed off**: the bank partition is, the top level is not.
 
-**Bank partition** (`hcs_bank`, 96.12 x 63.72 um at 0.65 target density). Rebuilt from a clean checkout with the
-flow of commit 5ef3f26 (run r044: route, then ECO rounds with that commit's ECO script until the flow's final report
-meets timing, which took two), it gives **SIGNOFF PASS** in a whole run: setup +8.8 ps at SS, hold +5.3 ps at FF,
-port-register skew 37.5 ps against 47.05, clock slew 47.6 ps against 60, IR drop 0.381%, DRC and LVS clean, 28
-checks pass (`runs/r044_top_signoff_clock_read.rst`). The top was built and signed off on the views of the bank of
-run r042, the same route given three ECO rounds with earlier versions of the script, which also gives SIGNOFF PASS
-(setup +17.4 ps, hold +5.0 ps) and is the row in `runs/signoff.csv`.
+**Bank partition** (`hcs_bank`, 96.12 x 63.72 um at 0.65 target density). Rebuilt from a clean checkout (run r047:
+commit 6c400d5, then the ECO's legalization of commit f30ff06 from the fourth round on), routed and given four ECO
+rounds, it gives **SIGNOFF PASS** in a whole run: setup +32.7 ps at SS, hold +6.4 ps at FF, port-register skew 34.5
+ps against 47.05, clock slew 47.4 ps at TT against 60, IR drop 0.34% on VDD and 0.38% on VSS, DRC and LVS clean, 28
+checks pass (`runs/r047_bank_clean_rebuild_eco_legalization.rst`). The ECO rounds stop once both sign-off modes meet
+setup at SS and hold at FF on the flow's extraction (`make bank-mode-timing`), which the fourth round did. The top
+was built and signed off on the views of the bank of run r042, which also gives SIGNOFF PASS (setup +17.4 ps, hold
++5.0 ps) and is the row in `runs/signoff.csv`.
 
 **Top level** (`hcs_top`). Its latest routed layout is run r043's: placed and repaired on a signal wire estimate
 scaled to the extraction (1.5 times the platform's resistance, 1.3 times its capacitance; commit ab92edb), routed to
@@ -66,10 +67,10 @@ figures from the run named in each row (`runs/index.rst` gives each run's commit
 | Walk latency | at most 5 cycles | 5 | testbench, latency |
 | Line and branch coverage, top | at least 90% | 100% and 100% | signoff coverage at 65b19f1 |
 | Mutants caught, top level | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | signoff mutants at 65b19f1 |
-| Mutants caught, bank level | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | bank sign-off, r044 (commit 5ef3f26) |
+| Mutants caught, bank level | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | bank sign-off, r047 |
 | Bank cells (synthesis) | at most 63,000 | 14,099 | r007, rebuilt in r020 |
 | Top cells (synthesis) | at most 48,000 | 79,592 (missed) | r026 (commit 5bb284d) |
-| Bank sign-off, clean rebuild with the flow of commit 5ef3f26 | SIGNOFF PASS | SIGNOFF PASS: setup +8.8 ps at SS, hold +5.3 ps at FF, port skew 37.5 ps, clock slew 47.6 ps, IR drop 0.381%, DRC and LVS clean, 28 checks pass | r044 (commit 5ef3f26): route and two ECO rounds |
+| Bank sign-off, clean rebuild | SIGNOFF PASS | SIGNOFF PASS: setup +32.7 ps at SS, hold +6.4 ps at FF, port skew 34.5 ps, clock slew 47.4 ps, IR drop 0.38%, DRC and LVS clean, 28 checks pass | r047 (commit 6c400d5, legalization of f30ff06): route and four ECO rounds |
 | Bank sign-off, the views the top uses | SIGNOFF PASS | SIGNOFF PASS: setup +17.4 ps at SS, hold +5.0 ps at FF, port skew 35.1 ps, clock slew 47.7 ps, IR drop 0.381%, 27 checks pass; recorded in `runs/signoff.csv` | r042: run r041's bank after three ECO rounds with earlier versions of the ECO script |
 | Top setup slack at SS, placed | within 5% of 941 ps | -470.2 ps, TNS -77.1 ns, on the scaled estimate (missed; run r043 at commit ab92edb: -184.5 ps) | r046 (commit d4bb83c) |
 | Top setup slack at SS, after the clock tree | at least 0 | -249.5 ps, TNS -185.8 ns, hold +5.9 ps at FF, on the scaled estimate after the tree's repair (missed; run r043: -82.2 ps) | r046 (commit d4bb83c) |
@@ -110,12 +111,10 @@ Closed:
   65b19f1). Placed WNS went from -194.3 ps (run r024) to -30.4 ps, the busiest cut from 3,423 to 3,081 nets, and
   global route after the tree from 11,767 (run r022d) to 936 over the overflowing gcells after ten passes (run
   r026), converging.
-- The bank partition at 0.65 target density, built from a clean checkout by the flow of commit 5ef3f26 (run r044: its
-  route equal to run r041's, then two ECO rounds with that commit's ECO script, which stop once the flow's final
-  report meets timing): SIGNOFF PASS in a whole run. The ECO script has changed since (commit d4bb83c: each reading
-  of the extraction comes over a new estimate, also between the setup and hold repairs), and the bank has not been
-  rebuilt with it. The bank whose views the top uses (run r042, the same route after three
-  rounds with earlier versions of the script) also gives SIGNOFF PASS and is recorded in `runs/signoff.csv`.
+- The bank partition at 0.65 target density, built from a clean checkout (run r047: its route equal to run r044's,
+  then four ECO rounds; the fourth needed the legalization that frees locked cells near the new ones, commit
+  f30ff06): SIGNOFF PASS in a whole run. The bank whose views the top uses (run r042, the same route after three rounds
+  with earlier versions of the script) also gives SIGNOFF PASS and is recorded in `runs/signoff.csv`.
 - The project's own checks: four-state simulation, scan shift simulation, flat timing across the levels, clock
   arrivals across the levels, utilization, aspect ratio and channels, SLVT share (`make signoff` runs them after the
   command; each is shown to fail on a bad input by its `-bad` target).
@@ -186,6 +185,10 @@ Open, each in `signoff/pending` with its figure:
   though the clock layers do not reach the placer (a second build with them as before gave the same placement) and
   the grid's V7 cleanup is the only change since that it sees. In both builds side queue 7 stands about 214 um from
   port front 7 along the spine, and that path is the worst.
+- `make signoff` has not run to its end from a clean checkout with the current flow. Its bank part ran to the
+  fourth ECO round, which stopped on DPL-0036 until the legalization changed, and was signed off there (run r047);
+  the fifth round that the earlier judge of the rounds would have asked for was not read. The top's part was not
+  run in this rebuild.
 - The four-state simulation runs on a synthesized netlist, because Icarus cannot elaborate the RTL.
 
 ## Using the repository
@@ -203,6 +206,7 @@ project's sign-off tool. `make model` also needs Debian's `rumur` package.
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make bank-place`, `make top-place` | Each level through global placement |
 | `make bank-cts bank-grt bank-route bank-final bank-eco bank-gds bank-views` | The bank's later stages, each from the database that the one before saved |
+| `make bank-eco-rounds` | ECO rounds on the routed bank until both sign-off modes meet setup at SS and hold at FF on the flow's extraction (`make bank-mode-timing`), at most six |
 | `make top-cts top-grt top-route top-final top-gds` | The top's later stages |
 | `make top-eco` | A timing ECO round on the routed top: repair on the extraction, global route of the changed nets (`5_4_eco_grt.odb`), then their detailed route in a session of its own (`make top-eco-route`) and the final stage |
 | `make top-power-sources` | The bump feed points for the drop analysis, written into the top's sign-off configuration from its final database |
