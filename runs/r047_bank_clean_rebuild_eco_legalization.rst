@@ -80,9 +80,19 @@ clock slew 47.4 ps at TT against 60, IR drop 0.34% on VDD and 0.38% on VSS, DRC 
 20 mutants caught, 3,173.8 um2 of cells, 49.3 mW. The run was not recorded (``--record``): the top was built on the
 views of run r042's bank, which stays the row in ``runs/signoff.csv``.
 
+The third round's database
+--------------------------
+
+By the new judge the third round's database already meets: func setup +31.4 ps at SS and hold +6.3 ps at FF,
+shift +4,595.4 and +7.6 ps. Its flow-mode miss (-21.7 ps) is on scan_en paths too, and so, by the clock gate's
+``SE`` pin at the head of the third round's repair, is the second round's (-15.1 ps). A whole sign-off run on the
+third round's database gives SIGNOFF PASS, 28 checks: setup +31.4 ps at SS, hold +6.3 ps at FF, port-register skew
+34.6 ps, clock slew 47.2 ps at TT, IR drop 0.34% and 0.38%, 28 of 30 and 18 of 20 mutants, 3,151.3 um2 of cells,
+49.3 mW. Not recorded either.
+
 Not run
 -------
 
-The whole ``make signoff`` from a clean checkout with the fixed flow was not run in full: the clean build's rounds
-were taken to the fourth round's legalization with the fixed script, and the bank of this record is the fourth
-round's database, which the new judge takes as met. The fifth round's result was not read.
+The whole ``make signoff`` from a clean checkout with the current flow was not run. With the new judge a clean
+build stops after the second or the third round; the second round's database was not kept, so the bank that such a
+build gives has not been signed off. The fifth round (old judge) was stopped in its detailed route and not read.

@@ -22,10 +22,11 @@ The design is **not signed off**: the bank partition is, the top level is not.
 commit 6c400d5, then the ECO's legalization of commit f30ff06 from the fourth round on), routed and given four ECO
 rounds, it gives **SIGNOFF PASS** in a whole run: setup +32.7 ps at SS, hold +6.4 ps at FF, port-register skew 34.5
 ps against 47.05, clock slew 47.4 ps at TT against 60, IR drop 0.34% on VDD and 0.38% on VSS, DRC and LVS clean, 28
-checks pass (`runs/r047_bank_clean_rebuild_eco_legalization.rst`). The ECO rounds stop once both sign-off modes meet
-setup at SS and hold at FF on the flow's extraction (`make bank-mode-timing`), which the fourth round did. The top
-was built and signed off on the views of the bank of run r042, which also gives SIGNOFF PASS (setup +17.4 ps, hold
-+5.0 ps) and is the row in `runs/signoff.csv`.
+checks pass (`runs/r047_bank_clean_rebuild_eco_legalization.rst`). The ECO rounds now stop once both sign-off modes
+meet setup at SS and hold at FF on the flow's extraction (`make bank-mode-timing`). By that judge the third round's
+database already met, and it also gives SIGNOFF PASS (setup +31.4 ps, hold +6.3 ps); the second round's was not
+kept, so where a clean build now stops was not read. The top was built and signed off on the views of the bank of
+run r042, which also gives SIGNOFF PASS (setup +17.4 ps, hold +5.0 ps) and is the row in `runs/signoff.csv`.
 
 **Top level** (`hcs_top`). Its latest routed layout is run r043's: placed and repaired on a signal wire estimate
 scaled to the extraction (1.5 times the platform's resistance, 1.3 times its capacitance; commit ab92edb), routed to
@@ -71,6 +72,7 @@ figures from the run named in each row (`runs/index.rst` gives each run's commit
 | Bank cells (synthesis) | at most 63,000 | 14,099 | r007, rebuilt in r020 |
 | Top cells (synthesis) | at most 48,000 | 79,592 (missed) | r026 (commit 5bb284d) |
 | Bank sign-off, clean rebuild | SIGNOFF PASS | SIGNOFF PASS: setup +32.7 ps at SS, hold +6.4 ps at FF, port skew 34.5 ps, clock slew 47.4 ps, IR drop 0.38%, DRC and LVS clean, 28 checks pass | r047 (commit 6c400d5, legalization of f30ff06): route and four ECO rounds |
+| Bank sign-off, clean rebuild after three ECO rounds | SIGNOFF PASS | SIGNOFF PASS: setup +31.4 ps at SS, hold +6.3 ps at FF, port skew 34.6 ps, clock slew 47.2 ps, IR drop 0.38%, DRC and LVS clean, 28 checks pass | r047 (commit 6c400d5): route and three ECO rounds |
 | Bank sign-off, the views the top uses | SIGNOFF PASS | SIGNOFF PASS: setup +17.4 ps at SS, hold +5.0 ps at FF, port skew 35.1 ps, clock slew 47.7 ps, IR drop 0.381%, 27 checks pass; recorded in `runs/signoff.csv` | r042: run r041's bank after three ECO rounds with earlier versions of the ECO script |
 | Top setup slack at SS, placed | within 5% of 941 ps | -470.2 ps, TNS -77.1 ns, on the scaled estimate (missed; run r043 at commit ab92edb: -184.5 ps) | r046 (commit d4bb83c) |
 | Top setup slack at SS, after the clock tree | at least 0 | -249.5 ps, TNS -185.8 ns, hold +5.9 ps at FF, on the scaled estimate after the tree's repair (missed; run r043: -82.2 ps) | r046 (commit d4bb83c) |
@@ -186,9 +188,10 @@ Open, each in `signoff/pending` with its figure:
   the grid's V7 cleanup is the only change since that it sees. In both builds side queue 7 stands about 214 um from
   port front 7 along the spine, and that path is the worst.
 - `make signoff` has not run to its end from a clean checkout with the current flow. Its bank part ran to the
-  fourth ECO round, which stopped on DPL-0036 until the legalization changed, and was signed off there (run r047);
-  the fifth round that the earlier judge of the rounds would have asked for was not read. The top's part was not
-  run in this rebuild.
+  fourth ECO round, which stopped on DPL-0036 until the legalization changed (run r047); the third and fourth
+  rounds' databases each give SIGNOFF PASS. The rounds' new judge would have stopped after the third round at the
+  latest, or after the second, whose database was not kept, so the bank that a clean build now gives has not been
+  signed off. The top's part was not run in this rebuild.
 - The four-state simulation runs on a synthesized netlist, because Icarus cannot elaborate the RTL.
 
 ## Using the repository
