@@ -166,13 +166,19 @@ ci:
 
 # Whole build and sign-off
 # Each level runs stage by stage, the bank first, since the top is built with its views.
-.PHONY: all handoff signoff top-signoff
+.PHONY: all bank top handoff signoff top-signoff
 
 all:
+	$(MAKE) --no-print-directory bank
+	$(MAKE) --no-print-directory top
+	$(MAKE) --no-print-directory handoff
+
+bank:
 	$(MAKE) --no-print-directory bank-place bank-cts bank-grt bank-route bank-final bank-eco-rounds
 	$(MAKE) --no-print-directory bank-gds bank-views
+
+top:
 	$(MAKE) --no-print-directory top-place top-cts top-grt top-route top-final top-gds
-	$(MAKE) --no-print-directory handoff
 
 # Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, and SDC per mode of both levels
 HANDOFF := $(CURDIR)/build/handoff
@@ -199,11 +205,20 @@ handoff:
 top-signoff: top-power-sources
 	taskset -c $(TOP_CPUS) signoff run signoff/hcs_top.toml --out build/signoff_top
 
-# The sign-off command at both levels, then the project's own checks
-# Every step runs even when an earlier one fails, so that every miss is known.
-signoff: all
+# The sign-off command at both levels, and the project's own checks
+# The bank is built and signed off before the top is built, so that its sign-off stands whatever
+# the top's build gives. Every step after a level's build runs even when an earlier one fails.
+signoff:
 	status=0; \
-	for step in bank-signoff top-signoff fourstate scan-shift-bank scan-shift-top phys-checks; do \
-	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
-	done; \
+	$(MAKE) --no-print-directory fourstate || { echo "signoff: fourstate failed"; status=1; }; \
+	if $(MAKE) --no-print-directory bank; then \
+	  for step in bank-signoff scan-shift-bank; do \
+	    $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
+	  done; \
+	  if $(MAKE) --no-print-directory top handoff; then \
+	    for step in top-signoff scan-shift-top phys-checks; do \
+	      $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
+	    done; \
+	  else echo "signoff: the top's build failed"; status=1; fi; \
+	else echo "signoff: the bank's build failed"; status=1; fi; \
 	exit $$status
