@@ -1,0 +1,48 @@
+Run r048: the bank from a clean build stops after its second ECO round and signs off
+=====================================================================================
+
+``make bank-eco-rounds`` ran with commit ce6ae5b on a copy of run r047's routed bank (its clean build of commit
+6c400d5 through ``make bank-final``; the stages up to there read the same files at ce6ae5b, apart from comments),
+with 8 threads on cores 8 to 14, then ``make bank-gds`` and ``make bank-signoff``. The picture is the bank after
+its second round (``runs/images/bank_route_r048.png``).
+
+The rounds, each read in the flow's own mode (its final report) and in each sign-off mode, one mode per session
+(``make bank-mode-timing``; setup at SS, hold at FF):
+
+====================  ===========================  =====================  ======================  ===============
+Bank                  flow's own mode              func                   shift                   ECO's reading
+====================  ===========================  =====================  ======================  ===============
+routed                -139.2 ps / -5.8 ps          not read               not read
+first ECO round       -46.0 ps (TNS -2.75 ns) /    -49.1 ps (TNS -2.80    +4,511.5 ps / +6.7 ps   +26.3 / -17.5
+                      -23.6 ps                     ns) / -15.2 ps                                 ps
+second ECO round      -15.1 ps (TNS -118.2 ps) /   +7.0 ps / +6.0 ps      +4,578.3 ps / +7.7 ps   +7.8 / +1.5 ps
+                      +3.1 ps
+====================  ===========================  =====================  ======================  ===============
+
+The flow's figures equal run r047's for the same two rounds. The first round's detailed route stopped on a pin
+without access (DRT-1231, ``ingress_data[43]$_DFF_P_/D``), as in run r047, and its retry in a new session, with
+net980's wires destroyed, routed (80 minutes for the round). The second round took 51 minutes; neither needed the
+legalization's fallback (19,632 and 20,170 cells locked). After the second round both sign-off modes meet, so the
+rounds stop there: this is the bank that ``make`` gives from a clean checkout.
+
+Sign-off
+--------
+
+A whole sign-off run on the second round's database (8 threads, 549 s) gives::
+
+    SIGNOFF PASS hcs_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Setup +7.0 ps at SS (``g_port[0].u_queue.head_egress_match`` into ``u_lane2.u_mem/wdata_in[23]``, a path that the
+sign-off marks as an estimate, since the register file's timing view is typical only), hold +6.0 ps at FF (a scan
+link), output setup +90.7 ps, port-register skew 34.6 ps at SS against 47.05, clock slew 47.6 ps at TT against 60,
+worst slew 303.9 ps at SS against 320, IR drop 0.34% on VDD and 0.38% on VSS, DRC and LVS clean, 28 of 30 and 18 of
+20 mutants caught, 3,125.8 um2 of cells, 49.2 mW over 17,456 endpoints. ``make scan-shift-bank`` on its netlist:
+8 chains of 474 to 475 flops, all shifted. A second whole run with ``--record`` (SIGNOFF PASS, 27 checks; the record check does
+not apply to a recording run) wrote the same figures to ``runs/signoff.csv`` in place of run r042's bank.
+
+The whole command
+-----------------
+
+``make signoff`` now builds and signs off the bank before it builds the top (commit 14ffb58). It was started on a
+clean clone of that commit in a new build folder, with the bank on cores 0 to 7 (8 threads) and the top on cores 0
+to 6 (7 threads).

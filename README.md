@@ -12,21 +12,21 @@ The target is ASAP7 at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C.
 The picture shows the routed top of run r043 (475.1 x 216.0 um, the flow's final routing picture): the two rows of
 four banks, the south row mirrored, and the top's cells and wires in the 86.4 um spine between them and near the
 edge pins in the side margins. The bank partition is 96.12 x 63.72 um at its 0.65 target density (its routed
-picture after its ECO rounds is `runs/images/bank_route_r042.png`, run r042).
+picture after its ECO rounds is `runs/images/bank_route_r048.png`, run r048).
 
 ## Status
 
 The design is **not signed off**: the bank partition is, the top level is not.
 
-**Bank partition** (`hcs_bank`, 96.12 x 63.72 um at 0.65 target density). Rebuilt from a clean checkout (run r047:
-commit 6c400d5, then the ECO's legalization of commit f30ff06 from the fourth round on), routed and given four ECO
-rounds, it gives **SIGNOFF PASS** in a whole run: setup +32.7 ps at SS, hold +6.4 ps at FF, port-register skew 34.5
-ps against 47.05, clock slew 47.4 ps at TT against 60, IR drop 0.34% on VDD and 0.38% on VSS, DRC and LVS clean, 28
-checks pass (`runs/r047_bank_clean_rebuild_eco_legalization.rst`). The ECO rounds now stop once both sign-off modes
-meet setup at SS and hold at FF on the flow's extraction (`make bank-mode-timing`). By that judge the third round's
-database already met, and it also gives SIGNOFF PASS (setup +31.4 ps, hold +6.3 ps); the second round's was not
-kept, so where a clean build now stops was not read. The top was built and signed off on the views of the bank of
-run r042, which also gives SIGNOFF PASS (setup +17.4 ps, hold +5.0 ps) and is the row in `runs/signoff.csv`.
+**Bank partition** (`hcs_bank`, 96.12 x 63.72 um at 0.65 target density). The bank that `make` gives from a clean
+checkout gives **SIGNOFF PASS** in a whole run (run r048): routed, its ECO rounds stop after the second, once both
+sign-off modes meet setup at SS and hold at FF on the flow's extraction (`make bank-mode-timing`), and the sign-off
+reads setup +7.0 ps at SS, hold +6.0 ps at FF, port-register skew 34.6 ps against 47.05, clock slew 47.6 ps at TT
+against 60, IR drop 0.34% on VDD and 0.38% on VSS, DRC and LVS clean, 28 checks pass
+(`runs/r048_bank_clean_build_two_eco_rounds.rst`). These are the bank's figures in `runs/signoff.csv`. The same
+build's third and fourth rounds' databases, from before the rounds had that judge, also give SIGNOFF PASS (setup
++31.4 and +32.7 ps; run r047). The routed top of run r043 below was built on the views of an earlier bank (run r042,
+also SIGNOFF PASS, setup +17.4 ps, hold +5.0 ps).
 
 **Top level** (`hcs_top`). Its latest routed layout is run r043's: placed and repaired on a signal wire estimate
 scaled to the extraction (1.5 times the platform's resistance, 1.3 times its capacitance; commit ab92edb), routed to
@@ -68,12 +68,12 @@ figures from the run named in each row (`runs/index.rst` gives each run's commit
 | Walk latency | at most 5 cycles | 5 | testbench, latency |
 | Line and branch coverage, top | at least 90% | 100% and 100% | signoff coverage at 65b19f1 |
 | Mutants caught, top level | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | signoff mutants at 65b19f1 |
-| Mutants caught, bank level | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | bank sign-off, r047 |
+| Mutants caught, bank level | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | bank sign-off, r048 |
 | Bank cells (synthesis) | at most 63,000 | 14,099 | r007, rebuilt in r020 |
 | Top cells (synthesis) | at most 48,000 | 79,592 (missed) | r026 (commit 5bb284d) |
-| Bank sign-off, clean rebuild | SIGNOFF PASS | SIGNOFF PASS: setup +32.7 ps at SS, hold +6.4 ps at FF, port skew 34.5 ps, clock slew 47.4 ps, IR drop 0.38%, DRC and LVS clean, 28 checks pass | r047 (commit 6c400d5, legalization of f30ff06): route and four ECO rounds |
-| Bank sign-off, clean rebuild after three ECO rounds | SIGNOFF PASS | SIGNOFF PASS: setup +31.4 ps at SS, hold +6.3 ps at FF, port skew 34.6 ps, clock slew 47.2 ps, IR drop 0.38%, DRC and LVS clean, 28 checks pass | r047 (commit 6c400d5): route and three ECO rounds |
-| Bank sign-off, the views the top uses | SIGNOFF PASS | SIGNOFF PASS: setup +17.4 ps at SS, hold +5.0 ps at FF, port skew 35.1 ps, clock slew 47.7 ps, IR drop 0.381%, 27 checks pass; recorded in `runs/signoff.csv` | r042: run r041's bank after three ECO rounds with earlier versions of the ECO script |
+| Bank sign-off, the bank that `make` gives | SIGNOFF PASS | SIGNOFF PASS: setup +7.0 ps at SS, hold +6.0 ps at FF, port skew 34.6 ps, clock slew 47.6 ps, IR drop 0.38%, DRC and LVS clean, 28 checks pass; recorded in `runs/signoff.csv` | r048 (commit ce6ae5b on the route of r047's clean build of 6c400d5): route and two ECO rounds |
+| Bank sign-off, the same build after three and four ECO rounds | SIGNOFF PASS | SIGNOFF PASS: setup +31.4 and +32.7 ps at SS, hold +6.3 and +6.4 ps at FF, 28 checks pass | r047 (before the rounds stopped on the sign-off modes) |
+| Bank sign-off, the views of the routed top of r043 | SIGNOFF PASS | SIGNOFF PASS: setup +17.4 ps at SS, hold +5.0 ps at FF, port skew 35.1 ps, clock slew 47.7 ps, IR drop 0.381%, 27 checks pass | r042: run r041's bank after three ECO rounds with earlier versions of the ECO script |
 | Top setup slack at SS, placed | within 5% of 941 ps | -470.2 ps, TNS -77.1 ns, on the scaled estimate (missed; run r043 at commit ab92edb: -184.5 ps) | r046 (commit d4bb83c) |
 | Top setup slack at SS, after the clock tree | at least 0 | -249.5 ps, TNS -185.8 ns, hold +5.9 ps at FF, on the scaled estimate after the tree's repair (missed; run r043: -82.2 ps) | r046 (commit d4bb83c) |
 | Top setup slack at SS, global route | at least 0 | -185.1 ps, TNS -91.9 ns at 1,625 endpoints, hold -43.6 ps at FF (missed; run r043: -133.7 ps at 597) | r046 (commit d4bb83c) |
@@ -113,10 +113,12 @@ Closed:
   65b19f1). Placed WNS went from -194.3 ps (run r024) to -30.4 ps, the busiest cut from 3,423 to 3,081 nets, and
   global route after the tree from 11,767 (run r022d) to 936 over the overflowing gcells after ten passes (run
   r026), converging.
-- The bank partition at 0.65 target density, built from a clean checkout (run r047: its route equal to run r044's,
-  then four ECO rounds; the fourth needed the legalization that frees locked cells near the new ones, commit
-  f30ff06): SIGNOFF PASS in a whole run. The bank whose views the top uses (run r042, the same route after three rounds
-  with earlier versions of the script) also gives SIGNOFF PASS and is recorded in `runs/signoff.csv`.
+- The bank partition at 0.65 target density as `make` builds it from a clean checkout: its route, then ECO rounds
+  until both sign-off modes meet, which stop after the second (run r048), give SIGNOFF PASS in a whole run, recorded
+  in `runs/signoff.csv`. Where an ECO round's new or resized cells find no site among the locked ones, the
+  legalization frees the locked cells near them (run r047, which met that case in its fourth round).
+- `make signoff` signs off the bank before it builds the top, so the bank's sign-off stands whatever the top's
+  build gives.
 - The project's own checks: four-state simulation, scan shift simulation, flat timing across the levels, clock
   arrivals across the levels, utilization, aspect ratio and channels, SLVT share (`make signoff` runs them after the
   command; each is shown to fail on a bad input by its `-bad` target).
@@ -187,11 +189,11 @@ Open, each in `signoff/pending` with its figure:
   though the clock layers do not reach the placer (a second build with them as before gave the same placement) and
   the grid's V7 cleanup is the only change since that it sees. In both builds side queue 7 stands about 214 um from
   port front 7 along the spine, and that path is the worst.
-- `make signoff` has not run to its end from a clean checkout with the current flow. Its bank part ran to the
-  fourth ECO round, which stopped on DPL-0036 until the legalization changed (run r047); the third and fourth
-  rounds' databases each give SIGNOFF PASS. The rounds' new judge would have stopped after the third round at the
-  latest, or after the second, whose database was not kept, so the bank that a clean build now gives has not been
-  signed off. The top's part was not run in this rebuild.
+- `make signoff` has not run to its end from a clean checkout with the current flow, and does not pass: it builds
+  and signs off the top after the bank, which takes about six hours here, and the top's sign-off fails on the items
+  above. A whole run on a clean clone of commit 14ffb58 was started (run r048).
+- The bank's setup margin is thin: +7.0 ps at SS at sign-off (run r048), on a path into a register file whose
+  timing view is typical only, so the sign-off marks it an estimate.
 - The four-state simulation runs on a synthesized netlist, because Icarus cannot elaborate the RTL.
 
 ## Using the repository
@@ -203,8 +205,8 @@ project's sign-off tool. `make model` also needs Debian's `rumur` package.
 | Command | What it does |
 | --- | --- |
 | `make ci` | The test command: lint, testbench, coverage and mutants at both levels, the bank through global placement with its floorplan and scan checks, top synthesis, and early sign-off of both levels |
-| `make` (`make all`) | Both levels from a clean checkout to GDS, the bank's ECO included, and the hand-off views in `build/handoff` (GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode) |
-| `make signoff` | `make all`, then the command at both levels and the project's own checks |
+| `make` (`make all`) | Both levels from a clean checkout to GDS (`make bank`, the bank's ECO rounds and views included, then `make top`), and the hand-off views in `build/handoff` (GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode) |
+| `make signoff` | The four-state simulation; `make bank`, the command on the bank and its scan shift simulation; then `make top` and `make handoff`, the command on the top and the remaining checks. The bank's sign-off runs before the top is built, and every step after a level's build runs even when an earlier one fails |
 | `make function` | Testbench runs through `signoff --only lock,design,bench` at both levels |
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make bank-place`, `make top-place` | Each level through global placement |
