@@ -43,6 +43,18 @@ not apply to a recording run) wrote the same figures to ``runs/signoff.csv`` in 
 The whole command
 -----------------
 
-``make signoff`` now builds and signs off the bank before it builds the top (commit 14ffb58). It was started on a
-clean clone of that commit in a new build folder, with the bank on cores 0 to 7 (8 threads) and the top on cores 0
-to 6 (7 threads).
+``make signoff`` now builds and signs off the bank before it builds the top (commit 14ffb58). It ran on a clean
+clone of that commit in a new build folder, with the bank on cores 0 to 7 (8 threads) and the top on cores 0 to 6
+(7 threads). The four-state simulation passed (23 control outputs known for 256 cycles). The bank's build repeated
+the figures above: synthesis to the routed bank in about 75 minutes, the first ECO round (with the same DRT-1231 retry)
+not met at func -49.1 / -15.2 ps, the second met at func +7.0 / +6.0 ps, after which the rounds stopped. Its final
+netlist and DEF are the same byte for byte as the database signed off above, and its SPEF differs only in its date
+line; 1,038 bytes of the GDS differ, which were not read. Its sign-off::
+
+    SIGNOFF PASS hcs_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+with the same figures (setup +6.988 ps, hold +6.044 ps, 3,125.8 um2, 49.249 mW) and the record check passed against
+the committed ``runs/signoff.csv``. The lock check does not apply in that clone, whose folder has no lock beside
+it; it passes in the project's own checkout. The scan shift simulation passed (8 chains of 474 to 475 flops). The
+top's build then started; it takes about six hours here, was not read to its end in this run, and its sign-off
+fails on the items that ``signoff/pending`` lists, so the command exits non-zero.

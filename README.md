@@ -189,9 +189,9 @@ Open, each in `signoff/pending` with its figure:
   though the clock layers do not reach the placer (a second build with them as before gave the same placement) and
   the grid's V7 cleanup is the only change since that it sees. In both builds side queue 7 stands about 214 um from
   port front 7 along the spine, and that path is the worst.
-- `make signoff` has not run to its end from a clean checkout with the current flow, and does not pass: it builds
-  and signs off the top after the bank, which takes about six hours here, and the top's sign-off fails on the items
-  above. A whole run on a clean clone of commit 14ffb58 was started (run r048).
+- `make signoff` exits non-zero, since the top's sign-off fails on the items above. On a clean clone of commit
+  14ffb58 (run r048) its four-state simulation, the bank's build and ECO rounds, the bank's SIGNOFF PASS and its scan
+  shift simulation ran; the top's part, about six hours here, was not read to its end.
 - The bank's setup margin is thin: +7.0 ps at SS at sign-off (run r048), on a path into a register file whose
   timing view is typical only, so the sign-off marks it an estimate.
 - The four-state simulation runs on a synthesized netlist, because Icarus cannot elaborate the RTL.
