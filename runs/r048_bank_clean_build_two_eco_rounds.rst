@@ -58,3 +58,20 @@ the committed ``runs/signoff.csv``. The lock check does not apply in that clone,
 it; it passes in the project's own checkout. The scan shift simulation passed (8 chains of 474 to 475 flops). The
 top's build then started; it takes about six hours here, was not read to its end in this run, and its sign-off
 fails on the items that ``signoff/pending`` lists, so the command exits non-zero.
+
+The ECO's reread view
+---------------------
+
+The ECO's own reading after each hold repair (+5.1 ps) and after it reads the extraction again (-17.5 ps) differ in
+every round. A probe (the committed ECO script up to its first pass, with reports added, on a copy of the routed
+bank, 8 threads) read the worst hold path after the reread, ``ingress_data[220]`` through ``_16612_`` into
+``u_lane3.u_mem/wdata_in[28]``, at each step. Its first net, ``_03467_`` (the flop's output, 33 um from the flop to
+its functional loads), carries 7.63 fF of extracted wire until the hold repair puts a buffer on its scan branch;
+the repair's view then holds 7.18 fF of estimated wire and the path +7.0 ps, and after the reread the net has 0.00
+fF of wire and the path -17.5 ps. The reread estimates every net and then reads the extraction for the unchanged
+ones, and that read left this changed net with no wire at all; the other 701 changed and new nets of the first
+pass were not read one by one. Where they are alike, the ECO's reread figures, and the repair passes that start
+from them, time those nets without wires. The script
+was not changed in this run: a change to it changes the bank that ``make`` gives, which then needs a new build and
+sign-off.
+

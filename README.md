@@ -51,7 +51,7 @@ IR drop with feed points written for run r043's grid reads 3.69% and 3.80% again
 the top at commit d4bb83c (run r046, to global route) came out worse from placement on: -470.2 ps placed, -185.1 ps
 at global route (TNS -91.9 ns), its worst paths from side queue 7 to port front 7, about 214 um apart on the spine in
 both builds; with the grid's V7 cleanup the only change since run r043 that the placement sees, the top's placement
-moves far for small causes, which was not read further. The top's last whole `signoff` run is run r026d's (commit
+moves far for small causes, which was not read further. A build of the top on the views of the bank that `make` now gives (run r049, commit a05fbde) read -238.2 ps placed, worst at the scan outputs, and -116.1 ps after the tree's repair, with no global-route overflow; its detailed route was running at this commit and is not read here. The top's last whole `signoff` run is run r026d's (commit
 8c5c044), SIGNOFF FAIL. The top is also far over its cell ceiling (79,592 cells against 48,000). The open items are
 listed below, and each open sign-off check is in `signoff/pending` with its figure.
 
@@ -74,12 +74,12 @@ figures from the run named in each row (`runs/index.rst` gives each run's commit
 | Bank sign-off, the bank that `make` gives | SIGNOFF PASS | SIGNOFF PASS: setup +7.0 ps at SS, hold +6.0 ps at FF, port skew 34.6 ps, clock slew 47.6 ps, IR drop 0.38%, DRC and LVS clean, 28 checks pass; recorded in `runs/signoff.csv` | r048 (commit ce6ae5b on the route of r047's clean build of 6c400d5): route and two ECO rounds |
 | Bank sign-off, the same build after three and four ECO rounds | SIGNOFF PASS | SIGNOFF PASS: setup +31.4 and +32.7 ps at SS, hold +6.3 and +6.4 ps at FF, 28 checks pass | r047 (before the rounds stopped on the sign-off modes) |
 | Bank sign-off, the views of the routed top of r043 | SIGNOFF PASS | SIGNOFF PASS: setup +17.4 ps at SS, hold +5.0 ps at FF, port skew 35.1 ps, clock slew 47.7 ps, IR drop 0.381%, 27 checks pass | r042: run r041's bank after three ECO rounds with earlier versions of the ECO script |
-| Top setup slack at SS, placed | within 5% of 941 ps | -470.2 ps, TNS -77.1 ns, on the scaled estimate (missed; run r043 at commit ab92edb: -184.5 ps) | r046 (commit d4bb83c) |
-| Top setup slack at SS, after the clock tree | at least 0 | -249.5 ps, TNS -185.8 ns, hold +5.9 ps at FF, on the scaled estimate after the tree's repair (missed; run r043: -82.2 ps) | r046 (commit d4bb83c) |
+| Top setup slack at SS, placed | within 5% of 941 ps | -238.2 ps, TNS -37.3 ns, on the scaled estimate, worst at scan outputs, -149.8 ps register to register (missed; run r046 at commit d4bb83c: -470.2 ps; run r043 at ab92edb: -184.5 ps) | r049 (commit a05fbde, bank of r048) |
+| Top setup slack at SS, after the clock tree | at least 0 | -116.1 ps, TNS -58.1 ns, hold +14.7 ps at FF, on the scaled estimate after the tree's repair (missed; run r046: -249.5 ps; run r043: -82.2 ps) | r049 (commit a05fbde) |
 | Top setup slack at SS, global route | at least 0 | -185.1 ps, TNS -91.9 ns at 1,625 endpoints, hold -43.6 ps at FF (missed; run r043: -133.7 ps at 597) | r046 (commit d4bb83c) |
 | Top slack, extracted | at least 0 | setup -341.3 ps at SS (3,009 endpoints, -202.1 ns), output setup -85.8 ps, hold -169.2 ps at FF (1,162 endpoints) and -150.8 ps at SS; 385 pins over the slew limit at SS; no ECO (missed) | sign-off --only routing,timing on the routed r043 top (commit ab92edb), bank views of r042 (run r044) |
 | Top clocks | clock slew at most 60 ps at TT, port-register skew at most 47.05 ps | 335.1 ps at 640 of 24,168 clock pins; 200.9 ps at SS, 462 of 3,893 port registers over (missed) | the same sign-off (run r044) |
-| Top global-route overflow | 0 | 0 | r043, r046 |
+| Top global-route overflow | 0 | 0 | r043, r046, r049 |
 | Top detailed-route violations | 0 | 0; the sign-off's routing check passes | r043, sign-off --only routing,timing (run r044) |
 | Top DRC and LVS | clean | clean: LVS, and DRC on the deck's 216 sampled windows of 1,078 once 36 V7 arrays inside others were removed (`make top-pdn-cleanup`) | sign-off --only drc and --only drc,lvs on the routed r043 top (run r044) |
 | Top IR drop, bump-fed | at most 2.5% | 3.69% VDD, 3.80% VSS, 474.9 mW (missed) | sign-off --only ir,power on the routed r043 top, feed points for its grid (run r045) |
@@ -194,6 +194,12 @@ Open, each in `signoff/pending` with its figure:
   shift simulation ran; the top's part, about six hours here, was not read to its end.
 - The bank's setup margin is thin: +7.0 ps at SS at sign-off (run r048), on a path into a register file whose
   timing view is typical only, so the sign-off marks it an estimate.
+- The ECO's reread view can give a net that the round changed no wire: after it estimates every net, reading the
+  extraction for the unchanged ones left a changed 33 um net of the bank's first pass with 0.00 fF of wire, where
+  the repair's own view held 7.18 fF, and turned that path's hold from +7.0 to -17.5 ps (run r048's probe; the
+  other 701 changed and new nets were not read one by one). The ECO's readings after each reread, and the repair
+  passes that start from them, are then off. The top's ECO uses the same script. Not yet changed, since the bank
+  that `make` gives would change with it.
 - The four-state simulation runs on a synthesized netlist, because Icarus cannot elaborate the RTL.
 
 ## Using the repository
