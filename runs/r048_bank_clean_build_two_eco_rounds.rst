@@ -71,7 +71,24 @@ the repair's view then holds 7.18 fF of estimated wire and the path +7.0 ps, and
 fF of wire and the path -17.5 ps. The reread estimates every net and then reads the extraction for the unchanged
 ones, and that read left this changed net with no wire at all; the other 701 changed and new nets of the first
 pass were not read one by one. Where they are alike, the ECO's reread figures, and the repair passes that start
-from them, time those nets without wires. The script
-was not changed in this run: a change to it changes the bank that ``make`` gives, which then needs a new build and
-sign-off.
+from them, time those nets without wires. A second probe wrote the estimate to a SPEF of its own (``estimate_parasitics -placement -spef_file``, in fF and
+kohm) and read one file per reread: the extraction for the unchanged nets and the estimate, converted to the
+extraction's pF and ohm, for the changed and new ones (188 nets at the first read, 459 after the first pass).
+Read that way, the first pass compares as follows:
+
+=========================  ================================  ================================
+ECO step (first pass)      committed script                  estimate merged into the read
+=========================  ================================  ================================
+after the clock edits      -76.1 ps / -22.1 ps               -55.6 ps / -4.0 ps
+setup repair, reread       -2.0 ps / -22.1 ps                -0.8 ps / -4.0 ps
+hold repair                366 endpoints, 36 buffers         135 endpoints, 108 buffers
+after the hold repair      -2.0 ps / +5.1 ps                 -0.8 ps / +5.1 ps
+reread                     -2.0 ps / -17.5 ps                -0.8 ps / +5.1 ps
+=========================  ================================  ================================
+
+(setup at SS / hold at FF, the ECO's own reading). With the estimate in the read, the hold repair's reading and
+the reread's agree. The setup repair's own reading still differs from the reread that follows it (+29.9 ps against
+-0.8 ps in the second probe), which was not read further. Neither probe went past the first pass or was routed,
+and the script was not changed in this run: a change to it changes the bank that ``make`` gives, which then needs
+a new build and sign-off.
 

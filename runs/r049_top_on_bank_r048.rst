@@ -24,5 +24,5 @@ queue 6 into the allocator's credit register (-149.8 ps). Run r046 (commit d4bb8
 -470.2 ps placed and -249.5 ps after the tree's repair; run r043 -184.5 and -82.2 ps. The top's placement moves far
 between builds for small causes (here a new bank view), as run r046 found; that was not read further.
 
-The detailed route had reached 45,491 violations at 70% of its first iteration after 19 minutes, with 30.5 GB of
-memory.
+The detailed route read 74,007 violations after its first iteration, and 33,985 at 90% of the next after another
+32 minutes, with 35.4 GB of memory; it was still running when the session's runs ended.

@@ -198,8 +198,10 @@ Open, each in `signoff/pending` with its figure:
   extraction for the unchanged ones left a changed 33 um net of the bank's first pass with 0.00 fF of wire, where
   the repair's own view held 7.18 fF, and turned that path's hold from +7.0 to -17.5 ps (run r048's probe; the
   other 701 changed and new nets were not read one by one). The ECO's readings after each reread, and the repair
-  passes that start from them, are then off. The top's ECO uses the same script. Not yet changed, since the bank
-  that `make` gives would change with it.
+  passes that start from them, are then off. A probe that merged the estimate of the changed nets into the read
+  made the first pass's hold reading agree before and after the reread (+5.1 ps both), and read hold after the
+  clock edits at -4.0 ps instead of -22.1 ps; it was not routed. The top's ECO uses the same script. Not yet
+  changed, since the bank that `make` gives would change with it.
 - The four-state simulation runs on a synthesized netlist, because Icarus cannot elaborate the RTL.
 
 ## Using the repository
