@@ -125,5 +125,5 @@ database). The two r007 rows are the same run before and after its timing ECO ro
 sign-off command's, from the run that gave SIGNOFF PASS. The r016 overflow (*) is the sum over the overflowing gcells
 of its congestion report after ten of thirty passes, not the router's final total. The r017 row is the tree as built,
 before repair, with propagated clocks. The r018 and r019 databases were lost when the machine was replaced. The r020 and r021 overflows (*) are the
-congestion reports' sums after five passes (r020: a probe on the placement; r021: global route after the tree). The r021 cell area is after placement. The r022 setup figures are after 85 minutes of unfinished setup repair in the tree stage (end-point TNS), its overflow (*) the sum after ten passes of a probe on the placement, and its cell area the placed top's. The r022d row is the same placement with the tree alone, before any repair (worst path only), and its overflow (*) the sum after fifteen of thirty passes of global route, where it was stopped; r022d ran with TOP_CTS_REPAIR = 0, as did r023t and r024t, copies of r023 and r024 (worst path only). The r025 row is the r024 tree taken to global route, stopped in the router's spacing-rule rounds. The r026 row is after the tree and hold repair, without setup repair, its overflow (*) the sum after ten of thirty passes of global route, and its cell area the placed top's; r026d is a copy of the r026 tree routed with ten passes of global route (router total) and detailed routing, whose DRC column is the router's violation count after its first (and only) iteration, and whose timing is the sign-off command's on that dirty route, extracted (TNS is the sum over failing endpoints); r027 is a placement of the same commit with the whole crossbar seeded, its overflow (*) the sum after five passes of a probe on the placement. The r028 rows are the bank built at a target density of 0.65, routed, before and after its timing ECO, with the flow's own final-report figures. The r031 rows are the bank rebuilt from a clean build folder, after each of its two ECO rounds, with the sign-off command's figures and cell areas; r030 is the top on the first-round r031 bank views, its timing after the tree and hold repair and its overflow the router's total. The r029 row is the top on the r028 bank (views written before its ECO) after the tree and hold repair, without setup repair; r029b is the r029 tree with the grid rebuilt on M3 straps, its overflow the router's total after global route and its DRC column the detailed router's count after its first iteration. The r033 rows are the bank rebuilt once more, routed (the flow's final report) and after its second and third ECO rounds (the sign-off command's figures; TNS is the sum over its failing endpoints), with the ECO's route retried in a new session; r032 is the top on the r033 bank's views written before its ECO, its timing after the tree and hold repair, its overflow the router's total and its DRC column the detailed router's count after its second iteration. The r034 rows are the bank's ECO rounds with the nets they change estimated over the extraction, restarted from the r033 route: the first two with the flow's own final report, the third with the sign-off command's figures (TNS over the failing endpoints). r035 is the r032 global route routed again, its DRC column the router's count after its 30th iteration (stopped, no database); its timing is r032's, after the tree. r036 is the top with the halo on the banks' grid, its timing after the tree and hold repair and its overflow the router's total. The r037 rows are the bank's fourth to sixth ECO rounds on run r034's database, with the flow's own final report (the fourth reads the extraction again after each repair pass, the fifth also scales the estimate, the sixth also splits long repeater nets; its sign-off row is the sign-off command's, SIGNOFF PASS). The second r036 row is the same top routed to the end (DRC column: the detailed router's count after its last iteration), its timing from the bank's final timing hook run on the top (extracted, bank views of r034's third round). The r038 rows are the top rebuilt from synthesis on the signed-off bank's views (run r037) with the banks taken off the tree builder: placed, after the tree with slew, setup and hold repair (placement estimate), at global route (the global route's parasitics), and after the repair at global route, a second global route and the banks' branch timed again in an incremental route, which warned of congestion (GRT-0115) without a report; its overflow column is the second full route's total. The last r038 row is that route detailed-routed (DRC column: the detailed router's count after its last iteration), with the sign-off command's timing (--only routing,timing; TNS over the failing endpoints). The r039 rows are both levels rebuilt from a clean checkout: the bank routed (the flow's final report, equal to r033's routed row) and after its first ECO round; the top on the routed bank's views written before any ECO round, placed, after the tree and its repair (placement estimate), and at global route as the stage stood (the global route's parasitics); r039ra is the same tree routed globally with -resistance_aware, read the same way, and its detailed route, stopped in its fourth iteration (DRC column: the router's count after its third). The r040 rows are the rebuilt bank's second and third ECO rounds (the flow's final report) and its whole sign-off (the sign-off command's figures and cell area), the top's plain global route from run r039's tree (the global route's parasitics), and that route detail-routed (DRC column: the router's count after its last iteration) with the sign-off command's timing (--only routing,timing; TNS over the failing endpoints). The r041 rows are both levels rebuilt from a clean checkout with the mended APB bridge: the bank routed and after each of its two ECO rounds (the flow's final report), and its sign-off (the sign-off command's figures, SIGNOFF FAIL, TNS over the failing endpoints); the top on the bank's views written before its rounds, placed, after the tree and its repair (placement estimate) and at global route (the global route's parasitics); r041s is the same top built with the placement estimate's signal wires scaled by 1.5 and 1.3, read on that scaled estimate up to the tree. The r042 rows are run r041's bank after a third ECO round with the clock-buffer split (the flow's final report) and its whole sign-off (the sign-off command's figures and cell area), and run r041's top global route detail-routed (DRC column: the router's count after its last iteration) with the sign-off command's timing on the r042 bank's views (--only routing,timing; TNS over the failing endpoints). The r043 rows are the top built from synthesis with the placement estimate's signal wires at 1.5 and 1.3 times the platform's values (the scaled estimate, up to the tree), its global route read with the global route's parasitics, and that route detail-routed (DRC column: the detailed router's count after its last iteration) with the flow's own final report; r043a is a second build of the same commit with the port fronts seeded at the middle of the spine, whose global route was stopped with overflow left. The r044 rows are run r043's bank rebuild taken on from its global route with the committed flow: routed and after each of its two ECO rounds (the flow's final report), and its whole sign-off (the sign-off command's figures and cell area); and run r043's routed top with the sign-off command's timing on the r042 bank's views (--only routing,timing; TNS over the failing endpoints; DRC column: the sign-off's routing check). The r045 row is a timing ECO round on run r043's routed top, with the ECO's own figures after the extraction was read again (TNS over the failing endpoints), the overflow of its incremental global route of the changed nets, and a detailed route that was stopped in its first iteration (542,830 violations at 30%); r045c is run r043's tree routed globally again with clock nets on M5 to M7, read with the global route's parasitics. The r046 rows are the top built from synthesis at commit d4bb83c: placed (placement estimate), after the tree and its repair, and at global route (the global route's parasitics). The r047 rows are the bank built from a clean checkout of commit 6c400d5: routed and after each of its first three ECO rounds (the flow's final report, in the flow's own mode), and after a fourth round with the ECO legalization of commit f30ff06, whose flow-mode setup misses are all on scan_en paths (func mode: setup +31.9 ps, hold +6.4 ps); the two sign-off rows, on the third and the fourth round's databases, are the sign-off command's (SIGNOFF PASS). The r048 rows are run r047's route given the ECO rounds of commit ce6ae5b, which stop once both sign-off modes meet: after each of its two rounds in func mode (one mode per session, the flow's extraction; the flow's own mode reads -46.0 and -15.1 ps, as in r047), and the whole sign-off of the second round's database (the sign-off command's figures and cell area, recorded in ``signoff.csv``). The r049 rows are the top built on the views of the r048 bank: placed and after the tree and its repair (placement estimate), and its global route (the router's total; the stage reports no timing). A commit with + carries the changes its record names. Cell area excludes SRAMs, taps and fill, except in r001
+congestion reports' sums after five passes (r020: a probe on the placement; r021: global route after the tree). The r021 cell area is after placement. The r022 setup figures are after 85 minutes of unfinished setup repair in the tree stage (end-point TNS), its overflow (*) the sum after ten passes of a probe on the placement, and its cell area the placed top's. The r022d row is the same placement with the tree alone, before any repair (worst path only), and its overflow (*) the sum after fifteen of thirty passes of global route, where it was stopped; r022d ran with TOP_CTS_REPAIR = 0, as did r023t and r024t, copies of r023 and r024 (worst path only). The r025 row is the r024 tree taken to global route, stopped in the router's spacing-rule rounds. The r026 row is after the tree and hold repair, without setup repair, its overflow (*) the sum after ten of thirty passes of global route, and its cell area the placed top's; r026d is a copy of the r026 tree routed with ten passes of global route (router total) and detailed routing, whose DRC column is the router's violation count after its first (and only) iteration, and whose timing is the sign-off command's on that dirty route, extracted (TNS is the sum over failing endpoints); r027 is a placement of the same commit with the whole crossbar seeded, its overflow (*) the sum after five passes of a probe on the placement. The r028 rows are the bank built at a target density of 0.65, routed, before and after its timing ECO, with the flow's own final-report figures. The r031 rows are the bank rebuilt from a clean build folder, after each of its two ECO rounds, with the sign-off command's figures and cell areas; r030 is the top on the first-round r031 bank views, its timing after the tree and hold repair and its overflow the router's total. The r029 row is the top on the r028 bank (views written before its ECO) after the tree and hold repair, without setup repair; r029b is the r029 tree with the grid rebuilt on M3 straps, its overflow the router's total after global route and its DRC column the detailed router's count after its first iteration. The r033 rows are the bank rebuilt once more, routed (the flow's final report) and after its second and third ECO rounds (the sign-off command's figures; TNS is the sum over its failing endpoints), with the ECO's route retried in a new session; r032 is the top on the r033 bank's views written before its ECO, its timing after the tree and hold repair, its overflow the router's total and its DRC column the detailed router's count after its second iteration. The r034 rows are the bank's ECO rounds with the nets they change estimated over the extraction, restarted from the r033 route: the first two with the flow's own final report, the third with the sign-off command's figures (TNS over the failing endpoints). r035 is the r032 global route routed again, its DRC column the router's count after its 30th iteration (stopped, no database); its timing is r032's, after the tree. r036 is the top with the halo on the banks' grid, its timing after the tree and hold repair and its overflow the router's total. The r037 rows are the bank's fourth to sixth ECO rounds on run r034's database, with the flow's own final report (the fourth reads the extraction again after each repair pass, the fifth also scales the estimate, the sixth also splits long repeater nets; its sign-off row is the sign-off command's, SIGNOFF PASS). The second r036 row is the same top routed to the end (DRC column: the detailed router's count after its last iteration), its timing from the bank's final timing hook run on the top (extracted, bank views of r034's third round). The r038 rows are the top rebuilt from synthesis on the signed-off bank's views (run r037) with the banks taken off the tree builder: placed, after the tree with slew, setup and hold repair (placement estimate), at global route (the global route's parasitics), and after the repair at global route, a second global route and the banks' branch timed again in an incremental route, which warned of congestion (GRT-0115) without a report; its overflow column is the second full route's total. The last r038 row is that route detailed-routed (DRC column: the detailed router's count after its last iteration), with the sign-off command's timing (--only routing,timing; TNS over the failing endpoints). The r039 rows are both levels rebuilt from a clean checkout: the bank routed (the flow's final report, equal to r033's routed row) and after its first ECO round; the top on the routed bank's views written before any ECO round, placed, after the tree and its repair (placement estimate), and at global route as the stage stood (the global route's parasitics); r039ra is the same tree routed globally with -resistance_aware, read the same way, and its detailed route, stopped in its fourth iteration (DRC column: the router's count after its third). The r040 rows are the rebuilt bank's second and third ECO rounds (the flow's final report) and its whole sign-off (the sign-off command's figures and cell area), the top's plain global route from run r039's tree (the global route's parasitics), and that route detail-routed (DRC column: the router's count after its last iteration) with the sign-off command's timing (--only routing,timing; TNS over the failing endpoints). The r041 rows are both levels rebuilt from a clean checkout with the mended APB bridge: the bank routed and after each of its two ECO rounds (the flow's final report), and its sign-off (the sign-off command's figures, SIGNOFF FAIL, TNS over the failing endpoints); the top on the bank's views written before its rounds, placed, after the tree and its repair (placement estimate) and at global route (the global route's parasitics); r041s is the same top built with the placement estimate's signal wires scaled by 1.5 and 1.3, read on that scaled estimate up to the tree. The r042 rows are run r041's bank after a third ECO round with the clock-buffer split (the flow's final report) and its whole sign-off (the sign-off command's figures and cell area), and run r041's top global route detail-routed (DRC column: the router's count after its last iteration) with the sign-off command's timing on the r042 bank's views (--only routing,timing; TNS over the failing endpoints). The r043 rows are the top built from synthesis with the placement estimate's signal wires at 1.5 and 1.3 times the platform's values (the scaled estimate, up to the tree), its global route read with the global route's parasitics, and that route detail-routed (DRC column: the detailed router's count after its last iteration) with the flow's own final report; r043a is a second build of the same commit with the port fronts seeded at the middle of the spine, whose global route was stopped with overflow left. The r044 rows are run r043's bank rebuild taken on from its global route with the committed flow: routed and after each of its two ECO rounds (the flow's final report), and its whole sign-off (the sign-off command's figures and cell area); and run r043's routed top with the sign-off command's timing on the r042 bank's views (--only routing,timing; TNS over the failing endpoints; DRC column: the sign-off's routing check). The r045 row is a timing ECO round on run r043's routed top, with the ECO's own figures after the extraction was read again (TNS over the failing endpoints), the overflow of its incremental global route of the changed nets, and a detailed route that was stopped in its first iteration (542,830 violations at 30%); r045c is run r043's tree routed globally again with clock nets on M5 to M7, read with the global route's parasitics. The r046 rows are the top built from synthesis at commit d4bb83c: placed (placement estimate), after the tree and its repair, and at global route (the global route's parasitics). The r047 rows are the bank built from a clean checkout of commit 6c400d5: routed and after each of its first three ECO rounds (the flow's final report, in the flow's own mode), and after a fourth round with the ECO legalization of commit f30ff06, whose flow-mode setup misses are all on scan_en paths (func mode: setup +31.9 ps, hold +6.4 ps); the two sign-off rows, on the third and the fourth round's databases, are the sign-off command's (SIGNOFF PASS). The r048 rows are run r047's route given the ECO rounds of commit ce6ae5b, which stop once both sign-off modes meet: after each of its two rounds in func mode (one mode per session, the flow's extraction; the flow's own mode reads -46.0 and -15.1 ps, as in r047), and the whole sign-off of the second round's database (the sign-off command's figures and cell area, recorded in ``signoff.csv``). The r049 rows are the top built on the views of the r048 bank: placed and after the tree and its repair (placement estimate), and its global route (the router's total; the stage reports no timing); its detailed route was stopped in its second iteration. A commit with + carries the changes its record names. Cell area excludes SRAMs, taps and fill, except in r001
 where it is the synthesized area with the SRAMs.

@@ -3,8 +3,7 @@ Run r049: the top built on the views of the bank that make gives
 
 ``make bank-views`` on the signed-off bank of run r048, then ``make top`` at commit a05fbde (its flow files are
 those of 14ffb58), with 7 threads on cores 8 to 14, in a new build folder. Synthesis started at 12:05 and global
-route ended at 13:16; the detailed route was still running when this record was written, and its result is not
-part of it.
+route ended at 13:16; the detailed route was stopped in its second iteration.
 
 The flow's own reports (functional timing with scan_en left free; setup at SS, hold at FF):
 
@@ -25,4 +24,5 @@ queue 6 into the allocator's credit register (-149.8 ps). Run r046 (commit d4bb8
 between builds for small causes (here a new bank view), as run r046 found; that was not read further.
 
 The detailed route read 74,007 violations after its first iteration, and 33,985 at 90% of the next after another
-32 minutes, with 35.4 GB of memory; it was still running when the session's runs ended.
+32 minutes, with 35.4 GB of memory; it was stopped there, since it could not end before this session's stop, and left no
+database.

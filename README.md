@@ -51,7 +51,7 @@ IR drop with feed points written for run r043's grid reads 3.69% and 3.80% again
 the top at commit d4bb83c (run r046, to global route) came out worse from placement on: -470.2 ps placed, -185.1 ps
 at global route (TNS -91.9 ns), its worst paths from side queue 7 to port front 7, about 214 um apart on the spine in
 both builds; with the grid's V7 cleanup the only change since run r043 that the placement sees, the top's placement
-moves far for small causes, which was not read further. A build of the top on the views of the bank that `make` now gives (run r049, commit a05fbde) read -238.2 ps placed, worst at the scan outputs, and -116.1 ps after the tree's repair, with no global-route overflow; its detailed route was running at this commit and is not read here. The top's last whole `signoff` run is run r026d's (commit
+moves far for small causes, which was not read further. A build of the top on the views of the bank that `make` now gives (run r049, commit a05fbde) read -238.2 ps placed, worst at the scan outputs, and -116.1 ps after the tree's repair, with no global-route overflow; its detailed route was stopped in its second iteration (33,985 violations at 90%). The top's last whole `signoff` run is run r026d's (commit
 8c5c044), SIGNOFF FAIL. The top is also far over its cell ceiling (79,592 cells against 48,000). The open items are
 listed below, and each open sign-off check is in `signoff/pending` with its figure.
 
